@@ -1,0 +1,251 @@
+Interface of the LLC slice
+==========================
+
+The slice ``llc_slice`` is one 128 KB slice of a memory-side last-level cache.
+It takes requests from a NoC router stop on its west edge and talks to one HBM
+pseudo-channel controller on its east edge. Inside it, four copies of the bank
+partition ``llc_bank`` hold the data. This document gives everything that is
+seen at the ports of both levels, and the outcome wherever two requests meet on
+one address or resource. The plan gives the organization behind it.
+
+All channels are valid/ready. A transfer happens on a rising edge of ``clk``
+where both valid and ready are high. A sender must hold its payload and keep
+valid high until the transfer, and valid must not depend combinationally on
+ready. Line addresses are byte addresses shifted right by six.
+
+Address split
+-------------
+
+=========  ===========  =========================================
+bits       name         use
+=========  ===========  =========================================
+47:16      tag          32-bit sector tag
+15:14      C2           tag-index bits that the data index lacks
+13:8       C1           data set in a bank (64 sets)
+15:8       tag set      256 sets of the sector tag array
+7:6        bank         line within the sector, selects the bank
+5:0        offset       ignored
+=========  ===========  =========================================
+
+A line address ``line[41:0]`` is ``addr[47:6]``, so the bank is ``line[1:0]``,
+C1 is ``line[7:2]``, C2 is ``line[9:8]`` and the tag is ``line[41:10]``.
+
+Slice ports
+-----------
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+=================  =========  =====  ===============================================
+port               direction  width  meaning
+=================  =========  =====  ===============================================
+``clk``            in         1      the only clock
+``rst_n``          in         1      synchronous reset, active low
+``scan_en``        in         1      1 selects scan shift
+``scan_in``        in         26     chain inputs: 0 to 5 top chains, 6 + 5b + k chain k of bank b
+``scan_out``       out        26     chain outputs, numbered as ``scan_in``
+=================  =========  =====  ===============================================
+
+Request channel (from the router stop)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =========  =====  ===============================================
+port               direction  width  meaning
+=================  =========  =====  ===============================================
+``req_valid``      in         1      a request beat is offered
+``req_ready``      out        1      the slice takes the beat
+``req_op``         in         2      0 read, 1 write, 2 configuration
+``req_addr``       in         48     byte address (configuration: register select)
+``req_id``         in         8      requester's tag, returned with the response
+``req_data``       in         256    write data beat, or configuration payload
+``req_last``       in         1      last beat of the request
+=================  =========  =====  ===============================================
+
+A read and a configuration request are one beat with ``req_last`` high. A write
+is two beats: beat 0 carries ``op``, ``addr``, ``id`` and bytes 0 to 31 of the
+line, and beat 1 carries bytes 32 to 63 with ``req_last`` high. ``op``,
+``addr`` and ``id`` must be the same on both beats.
+
+Response channel (to the router stop)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =========  =====  ===============================================
+port               direction  width  meaning
+=================  =========  =====  ===============================================
+``rsp_valid``      out        1      a response beat is offered
+``rsp_ready``      in         1      the requester takes the beat
+``rsp_kind``       out        2      0 read data, 1 write acknowledgement, 2 configuration acknowledgement
+``rsp_id``         out        8      ``req_id`` of the request
+``rsp_data``       out        256    read data beat (0 for other kinds)
+``rsp_last``       out        1      last beat of the response
+``rsp_error``      out        1      the request met a parity error or was refused
+=================  =========  =====  ===============================================
+
+A read returns two beats in line order, bytes 0 to 31 first. A write and a
+configuration request return one beat. The beats of one response are
+consecutive on the channel.
+
+Memory side (to and from the controller)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =========  =====  ===========================================
+port                   direction  width  meaning
+=====================  =========  =====  ===========================================
+``mem_req_valid``      out        1      a miss request is offered
+``mem_req_ready``      in         1      the controller takes it
+``mem_req_addr``       out        42     line address
+``mem_req_id``         out        4      {bank[1:0], fill buffer[1:0]}
+``mem_fill_valid``     in         1      a fill beat is offered
+``mem_fill_ready``     out        1      high whenever the slice is out of reset and not in scan
+``mem_fill_id``        in         4      ``mem_req_id`` of the miss
+``mem_fill_data``      in         256    fill beat
+``mem_fill_last``      in         1      second beat of the fill
+``mem_wb_valid``       out        1      a writeback beat is offered
+``mem_wb_ready``       in         1      the controller takes it
+``mem_wb_addr``        out        42     line address, the same on both beats
+``mem_wb_data``        out        256    writeback beat
+``mem_wb_last``        out        1      second beat of the writeback
+=====================  =========  =====  ===========================================
+
+Every miss request is answered by exactly one fill of two beats, bytes 0 to 31
+first. Fills of different ids may interleave, and may come back in any order.
+The two beats of one writeback are consecutive on ``mem_wb_*``.
+
+The controller must keep one order rule. For a miss request, it returns the
+data of every writeback to the same line that it accepted before that request.
+The slice in turn sends a miss only after every earlier writeback of that line
+from the same bank has been accepted.
+
+Configuration registers
+-----------------------
+
+A configuration request selects a register with ``req_addr[3:0]`` and carries
+its value in ``req_data``. Each one is acknowledged by one beat of kind 2.
+
+=========  ==================  ======  ===================================================
+select     register            reset   effect
+=========  ==================  ======  ===================================================
+0          tag-way mask        0xff    ``data[7:0]``: tag ways that sector misses may allocate
+1          data-way mask       0xff    ``data[7:0]``: data ways that line misses may allocate, in every bank
+2          flush               none    evicts every sector, writes back every dirty line
+3          parity injection    0       ``data[0]``: the next tag write stores inverted parity;
+                                         ``data[1]``: the next back-pointer write in each bank does
+other      none                        refused with ``rsp_error``
+=========  ==================  ======  ===================================================
+
+A mask of zero is refused with ``rsp_error`` high, and the old mask is kept. A
+mask change applies to every request accepted after the configuration request.
+The flush is acknowledged once every dirty line has been accepted on
+``mem_wb_*``, and requests accepted after a flush wait until its
+acknowledgement has been sent.
+
+Parity errors
+-------------
+
+Every tag way and every back-pointer that a lookup reads is checked. A tag way
+whose parity fails is excluded from hits and from victim choice, its lines are
+never written back, and the next flush drops them. A back-pointer whose parity
+fails is cleared, and its line is dropped without a writeback. In both cases the
+response of the request that found the error has ``rsp_error`` high. A read with
+an error still returns two beats, whose data may be stale.
+
+Where requests meet
+-------------------
+
+================================  ============================================================
+case                              outcome
+================================  ============================================================
+same line                         applied in acceptance order, responses in acceptance order
+different lines, one bank         order of responses is free
+same tag set or same sector       applied in acceptance order through the tag pipeline
+one fill buffer or slot           a request that finds none waits; nothing is refused
+configuration against traffic     applies to requests accepted after it
+flush against traffic             older requests complete, possibly after the acknowledgement; younger ones wait for it
+reset in mid-traffic              see below
+================================  ============================================================
+
+Reset and scan
+--------------
+
+``rst_n`` is sampled on every rising edge. After any low sample the slice holds
+its internal reset for at least eight more cycles, then runs an initialization
+sweep of 256 cycles that clears the tag valid bits, the line counts, the PLRU
+state and the back-pointers. From the first edge after ``rst_n`` is sampled low
+until the sweep ends, every ready and valid output of the slice is low, so no
+transfer completes on any port. A transfer on the edge at which ``rst_n`` is
+first sampled low may still complete. The requester and the controller must be
+reset together with the slice, because no transaction from before a reset is
+answered afterwards. While ``scan_en`` is high every ready and valid output is
+low too, and the slice must be reset after scan before functional use.
+
+Bank ports
+----------
+
+The bank is driven by the top alone. Every bank input is captured by a flop or
+a macro, and every bank output comes from a flop.
+
+=========================  =========  =====  ================================================
+port                       direction  width  meaning
+=========================  =========  =====  ================================================
+``clk``                    in         1      clock
+``rst_n``                  in         1      the top's registered reset, registered again here
+``scan_en``                in         1      scan shift
+``scan_in``, ``scan_out``  in, out    5      chain ends
+``cmd_valid``              in         1      a command, which always has a queue entry
+``cmd_op``                 in         3      see below
+``cmd_set``                in         6      C1
+``cmd_owner``              in         5      {C2, tag way}
+``cmd_id``                 in         8      request id for the response
+``cmd_line``               in         42     line address; configuration payload for ``config``
+``cmd_error``              in         1      the top found a tag parity error; the response carries ``rd_error``
+``cmd_credit``             out        1      one command queue entry has been freed
+``wr_valid``               in         1      a write data beat into the write data queue
+``wr_data``                in         256    write data beat
+``wr_credit``              out        1      one write data queue entry has been freed
+``fill_valid``             in         1      a fill beat, never refused
+``fill_buffer``            in         2      fill buffer index
+``fill_data``              in         256    fill beat
+``fill_last``              in         1      second beat
+``rd_valid``               out        1      a data beat to the top
+``rd_kind``                out        2      0 read data, 1 write acknowledgement, 2 writeback data
+``rd_id``                  out        8      request id (0 for writeback data)
+``rd_last``                out        1      last beat of this response or writeback
+``rd_error``               out        1      ``cmd_error``, or a back-pointer parity error in this request's set
+``rd_data``                out        256    data beat
+``rd_credit_response``     in         1      one response beat of the top has been freed
+``rd_credit_writeback``    in         1      one writeback beat of the top has been freed
+``note_valid``             out        1      a note to the top
+``note_kind``              out        2      0 miss, 1 installed, 2 evicted, 3 invalidated
+``note_set``               out        6      C1 of the line
+``note_owner``             out        5      {C2, tag way} of the line
+``note_dirty``             out        1      writeback data follows on ``rd_``
+``note_first``             out        1      installed by a ``replace``, already counted
+``note_buffer``            out        2      fill buffer of a miss
+``note_line``              out        42     line address of a miss
+``note_credit``            in         1      one note queue entry of the top has been freed
+=========================  =========  =====  ================================================
+
+Credits start full after reset: 4 commands, 4 write data beats, 6 response
+beats, 4 writeback beats and 4 notes.
+
+Commands
+~~~~~~~~
+
+=====  ===================  ==============================================================
+op     name                 action
+=====  ===================  ==============================================================
+0      read                 return the line of ``owner`` at ``set``, or allocate and fill it
+1      write                write the next two write data beats to the line and set dirty, allocating on a miss
+2      replace read         invalidate the line of ``owner``, then act as read with a first-line installed note
+3      replace write        invalidate the line of ``owner``, then act as write with a first-line installed note
+4      invalidate           invalidate the line of ``owner`` and answer with an invalidated note
+5      invalidate discard   as invalidate, but drop a dirty line without writeback
+6      config               ``line[7:0]`` data-way mask, ``line[8]`` inject a back-pointer parity error
+=====  ===================  ==============================================================
+
+Every invalidate and replace is answered by exactly one ``invalidated`` note,
+whether or not a line was present, with ``note_dirty`` high when writeback data
+follows. A line allocation sends ``evicted`` for a valid victim, then
+``installed``, then, for a read, ``miss``. The writeback data of dirty
+``evicted`` and ``invalidated`` notes follows on ``rd_`` in the same order as
+the notes.

@@ -96,7 +96,7 @@ port                   direction  width  meaning
 ``mem_req_addr``       out        42     line address
 ``mem_req_id``         out        4      {bank[1:0], fill buffer[1:0]}
 ``mem_fill_valid``     in         1      a fill beat is offered
-``mem_fill_ready``     out        1      high whenever the slice is out of reset and not in scan
+``mem_fill_ready``     out        1      high whenever the ports are open (see Reset and scan)
 ``mem_fill_id``        in         4      ``mem_req_id`` of the miss
 ``mem_fill_data``      in         256    fill beat
 ``mem_fill_last``      in         1      second beat of the fill
@@ -128,7 +128,7 @@ select     register            reset   effect
 0          tag-way mask        0xff    ``data[7:0]``: tag ways that sector misses may allocate
 1          data-way mask       0xff    ``data[7:0]``: data ways that line misses may allocate, in every bank
 2          flush               none    evicts every sector, writes back every dirty line
-3          parity injection    0       ``data[0]``: the next tag write stores inverted parity;
+3          parity injection    0       ``data[0]``: the next tag write stores inverted parity,
                                          ``data[1]``: the next back-pointer write in each bank does
 other      none                        refused with ``rsp_error``
 =========  ==================  ======  ===================================================
@@ -144,25 +144,106 @@ Parity errors
 
 Every tag way and every back-pointer that a lookup reads is checked. A tag way
 whose parity fails is excluded from hits and from victim choice, its lines are
-never written back, and the next flush drops them. A back-pointer whose parity
-fails is cleared, and its line is dropped without a writeback. In both cases the
-response of the request that found the error has ``rsp_error`` high. A read with
-an error still returns two beats, whose data may be stale.
+never written back, and the next flush drops them and rewrites the way. When
+every way that the tag-way mask allows has failed, a sector miss replaces one
+of them instead and drops its lines. Until
+that flush, every request whose lookup reads that tag set has ``rsp_error``
+high. A back-pointer whose parity fails is cleared, and its line is dropped
+without a writeback. The response of the request whose command found it has
+``rsp_error`` high. An error that only an invalidation or a ``config`` command finds is not
+reported.
+A request with an error still completes. A read returns two beats, whose data
+may be stale, and a write is acknowledged.
+
+A tag write is checked when a later lookup reads it from the macro. A lookup
+that takes the tag by forwarding from the write just before it does not see the
+injected error.
 
 Where requests meet
 -------------------
 
-================================  ============================================================
-case                              outcome
-================================  ============================================================
-same line                         applied in acceptance order, responses in acceptance order
-different lines, one bank         order of responses is free
-same tag set or same sector       applied in acceptance order through the tag pipeline
-one fill buffer or slot           a request that finds none waits; nothing is refused
-configuration against traffic     applies to requests accepted after it
-flush against traffic             older requests complete, possibly after the acknowledgement; younger ones wait for it
-reset in mid-traffic              see below
-================================  ============================================================
+"Accepted" means the transfer of a request's last beat on ``req_*``. Requests
+of one line always go to one bank, and two requests of one sector go to
+different banks unless they name the same line.
+
+=====================================  ===================================================================
+case                                   outcome
+=====================================  ===================================================================
+same line, read after read             responses in acceptance order
+same line, read after write            the read returns the written data
+same line, write after read            the read returns the data from before the write
+same line, write after write           the later write's data stays, acknowledgements in acceptance order
+same line, fill pending                a later request to the line waits in its bank until the fill has
+                                       been installed, then is served in acceptance order
+same line, fill of an evicted sector   the fill is returned to its requester and not installed, and a later
+                                       request to the line waits until that fill has completed and returned
+                                       its data
+same line, writeback pending           the miss is sent on ``mem_req_*`` only after the writeback has been
+                                       accepted on ``mem_wb_*``, and the controller returns its data
+same data set, different lines         order is free, and a request may pass one that waits
+same tag set                           applied in acceptance order, a later lookup sees an earlier
+                                       allocation or replacement
+same sector, different lines           sector hit or miss decided in acceptance order, order of responses
+                                       is free, and of two misses to a new sector the later one hits the
+                                       sector that the earlier one allocated
+sector evicted under traffic           requests accepted before the eviction complete against the old
+                                       sector, later ones miss
+same bank, different lines             order of responses is free
+fill buffer or writeback buffer        a request that finds none waits in the bank, nothing is refused
+all allowed data ways reserved         the request waits until a fill completes
+eviction slot or command credit        a request that finds none waits at the ingress with every later
+                                       request, nothing is refused
+write data queue                       ``req_ready`` stays low while any bank's write data queue is full
+configuration against traffic          a mask applies to requests accepted after it, parity injection to
+                                       the next tag write and back-pointer write after it
+configuration acknowledgement          order against other responses is free
+flush against traffic                  older requests complete, possibly after the acknowledgement,
+                                       younger ones wait until it has been sent
+flush against flush                    the later flush starts after the earlier one is acknowledged
+fills of different ids                 order is free, and beats of different fills may interleave
+reset in mid-traffic                   every transaction not yet answered is dropped, see Reset and scan
+scan in mid-traffic                    every transaction is lost, and the slice must be reset
+=====================================  ===================================================================
+
+Timing of a read hit and a write
+--------------------------------
+
+Cycle 0 is the cycle in which a request's last beat transfers. An uncontended
+read hit returns beat 0 in cycle 8 and beat 1 in cycle 9. The requirement is
+that beat 0 is on ``rsp_data`` no later than cycle 9. The other rows show where the
+request is, for orientation.
+
+::
+
+   cycle               0   1   2   3   4   5   6   7   8   9
+   req_valid, ready    A
+   T0                      A
+   T1                          A
+   T2                              A
+   cmd_valid (bank)                    A
+   B1                                      A
+   data macro output                           A0  A1
+   rd_valid (bank)                                 A0  A1
+   rsp_valid                                           A0  A1
+
+An uncontended write takes its two beats in cycles -1 and 0, writes the data
+pair in cycles 6 and 7, and is acknowledged on ``rsp_`` in cycle 9. The beats
+reach the bank's write data queue before the command does. As for the read,
+only the outcome is required, and the rows show where the request is.
+
+::
+
+   cycle             -1   0   1   2   3   4   5   6   7   8   9   10
+   req_valid, ready   W0  W1
+   wr_valid (bank)                W0  W1
+   T0                         W
+   T1                             W
+   T2                                 W
+   cmd_valid (bank)                       W
+   B1                                         W
+   data pair write                                W0  W1
+   rd_valid (bank)                                        W
+   rsp_valid                                                  W
 
 Reset and scan
 --------------
@@ -172,11 +253,33 @@ its internal reset for at least eight more cycles, then runs an initialization
 sweep of 256 cycles that clears the tag valid bits, the line counts, the PLRU
 state and the back-pointers. From the first edge after ``rst_n`` is sampled low
 until the sweep ends, every ready and valid output of the slice is low, so no
-transfer completes on any port. A transfer on the edge at which ``rst_n`` is
-first sampled low may still complete. The requester and the controller must be
-reset together with the slice, because no transaction from before a reset is
-answered afterwards. While ``scan_en`` is high every ready and valid output is
-low too, and the slice must be reset after scan before functional use.
+transfer completes on any port. We say that the ports are closed. A transfer on
+the edge at which ``rst_n`` is first sampled low may still complete, and the
+slice then forgets it.
+
+The edges are exact. Number them so that edge 0 is the last edge at which
+``rst_n`` is sampled low.
+
+=================================  ==========  ==========
+event                              slice       bank
+=================================  ==========  ==========
+internal reset high after edges    0 to 8      1 to 9
+flops cleared at edges             1 to 9      2 to 10
+sweep runs after edges             9 to 264    10 to 265
+no transfer at edges               1 to 265    2 to 266
+first edge that may transfer       266         267
+=================================  ==========  ==========
+
+So a single low sample is enough, and a request offered after edge 265 is
+accepted at edge 266, with ``req_ready`` and ``mem_fill_ready`` high in that
+cycle. A low sample during the stretch or the sweep starts the count again.
+
+The requester and the controller must be reset together with the slice, at the
+same edge, because no transaction from before a reset is answered afterwards.
+In particular the controller must not deliver a fill for a miss from before
+the reset. While ``scan_en`` is
+high the ports are closed too, and the slice must be reset after scan before
+functional use.
 
 Bank ports
 ----------
@@ -196,8 +299,8 @@ port                       direction  width  meaning
 ``cmd_set``                in         6      C1
 ``cmd_owner``              in         5      {C2, tag way}
 ``cmd_id``                 in         8      request id for the response
-``cmd_line``               in         42     line address; configuration payload for ``config``
-``cmd_error``              in         1      the top found a tag parity error; the response carries ``rd_error``
+``cmd_line``               in         42     line address, see Commands
+``cmd_error``              in         1      the top found a tag parity error, the response carries ``rd_error``
 ``cmd_credit``             out        1      one command queue entry has been freed
 ``wr_valid``               in         1      a write data beat into the write data queue
 ``wr_data``                in         256    write data beat
@@ -242,6 +345,19 @@ op     name                 action
 5      invalidate discard   as invalidate, but drop a dirty line without writeback
 6      config               ``line[7:0]`` data-way mask, ``line[8]`` inject a back-pointer parity error
 =====  ===================  ==============================================================
+
+For read, write and both replace commands ``cmd_line`` is the request's line.
+For both invalidate commands it is the old sector's line in this bank, that is
+the old tag with the line's C2, C1 and bank. A ``config`` command always
+carries the current data-way mask, also when it only sets the injection.
+
+The bank keeps the order of commands that meet. A command waits behind every
+older waiting command of its set that has the same owner or the same line, and
+a waiting replace holds back every later command of its tag set. A command to a
+line with a pending fill waits until the fill is installed, or, for a fill that
+an invalidation marked, until the fill has completed and returned its data.
+Otherwise commands may pass one that waits. Responses of one line leave on
+``rd_`` in command order.
 
 Every invalidate and replace is answered by exactly one ``invalidated`` note,
 whether or not a line was present, with ``note_dirty`` high when writeback data

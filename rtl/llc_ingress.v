@@ -1,0 +1,200 @@
+// The ingress queues request headers, sends write data to the banks at acceptance and
+// decodes configuration requests. A header stays in the queue until it commits at T2. A
+// request cancelled at T2 is always the oldest one, so the issue pointer returns to the
+// head, which then waits until the resource that it lacked has been freed.
+module llc_ingress (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+    input  wire         port_open,
+
+    input  wire         req_valid,
+    output wire         req_ready,
+    input  wire [1:0]   req_op,
+    input  wire [47:0]  req_addr,
+    input  wire [7:0]   req_id,
+    input  wire [255:0] req_data,
+    input  wire         req_last,
+
+    output reg  [3:0]   wr_valid,
+    output reg  [255:0] wr_data,
+    input  wire [3:0]   wr_credit,
+
+    output wire         issue_valid,
+    output wire [1:0]   issue_op,
+    output wire [41:0]  issue_line,
+    output wire [7:0]   issue_id,
+    output wire [1:0]   issue_config_kind,
+    output wire         issue_config_refused,
+    output wire [7:0]   issue_config_value,
+    input  wire         issue_taken,
+
+    input  wire         commit,
+    input  wire         cancel,
+    input  wire [3:0]   park_banks,
+    input  wire         park_slot,
+    input  wire         park_ack,
+    input  wire [3:0]   bank_credit_free,
+    input  wire         slot_free,
+    input  wire         ack_free,
+    input  wire         flush_busy
+);
+
+    localparam [1:0] OP_WRITE = 2'd1;
+    localparam [1:0] OP_CONFIG = 2'd2;
+    localparam [1:0] CONFIG_FLUSH = 2'd2;
+
+    reg  [62:0]  headers [0:7];
+    reg  [3:0]   tail;
+    reg  [3:0]   head;
+    reg  [3:0]   issue;
+    reg          ready;
+    reg  [11:0]  write_credit;
+    reg          parked;
+    reg  [3:0]   parked_banks;
+    reg          parked_slot;
+    reg          parked_ack;
+    reg          flush_issued;
+    genvar       g;
+
+    wire         accept;
+    wire         header_accept;
+    wire         write_beat;
+    wire [3:0]   write_bank;
+    wire [11:0]  write_credit_next;
+    wire [3:0]   write_credit_empty;
+    wire [3:0]   occupancy;
+    wire [3:0]   select;
+    wire [7:0]   value;
+    wire         refused;
+    wire         header_clk;
+    wire         data_clk;
+    wire [62:0]  issue_entry;
+    wire [1:0]   head_op;
+    wire [2:0]   head_config;
+    wire         head_is_flush;
+    wire         issue_is_flush;
+    wire         resource_back;
+
+    assign accept = req_valid & req_ready;
+    assign header_accept = accept & req_last;
+    assign write_beat = accept & (req_op == OP_WRITE);
+    assign write_bank = 4'b0001 << req_addr[7:6];
+
+    // Ready for the next beat, whatever its bank
+    assign occupancy = tail - head;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : write_credit_bank
+            assign write_credit_next[3*g +: 3] = write_credit[3*g +: 3] - {2'd0, write_beat & write_bank[g]} + {2'd0, wr_credit[g]};
+            assign write_credit_empty[g] = write_credit_next[3*g +: 3] == 3'd0;
+
+            always @(posedge clk) begin
+                if (reset)
+                    write_credit[3*g +: 3] <= 3'd4;
+                else
+                    write_credit[3*g +: 3] <= write_credit_next[3*g +: 3];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset)
+            ready <= 1'b0;
+        else
+            ready <= (occupancy + {3'd0, header_accept} < 4'd8) & ~(|write_credit_empty);
+    end
+
+    assign req_ready = ready & port_open;
+
+    // Write data to the banks at acceptance
+    always @(posedge clk) begin
+        if (reset)
+            wr_valid <= 4'd0;
+        else
+            wr_valid <= write_bank & {4{write_beat}};
+    end
+
+    llc_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (write_beat),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        wr_data <= req_data;
+    end
+
+    // Configuration decode
+    assign select = req_addr[3:0];
+    assign value = req_data[7:0];
+    assign refused = (select > 4'd3) | ((select[3:1] == 3'd0) & (value == 8'd0));
+
+    // Header queue
+    llc_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable    (header_accept),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk)
+    );
+
+    always @(posedge header_clk) begin
+        headers[tail[2:0]] <= {req_op, req_addr[47:6], req_id, select[1:0], refused, value};
+    end
+
+    assign issue_entry = headers[issue[2:0]];
+    assign head_op = headers[head[2:0]][62:61];
+    assign head_config = headers[head[2:0]][10:8];
+    assign issue_op = issue_entry[62:61];
+    assign issue_line = issue_entry[60:19];
+    assign issue_id = issue_entry[18:11];
+    assign issue_config_kind = issue_entry[10:9];
+    assign issue_config_refused = issue_entry[8];
+    assign issue_config_value = issue_entry[7:0];
+    assign issue_is_flush = (issue_op == OP_CONFIG) & (issue_config_kind == CONFIG_FLUSH) & ~issue_config_refused;
+    assign head_is_flush = (head_op == OP_CONFIG) & (head_config == {CONFIG_FLUSH, 1'b0});
+
+    // Issue, replay and parking
+    assign resource_back = ((parked_banks & ~bank_credit_free) == 4'd0) & (slot_free | ~parked_slot) & (ack_free | ~parked_ack);
+    assign issue_valid = (issue != tail) & ~parked & ~flush_issued & ~flush_busy;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            tail <= 4'd0;
+            head <= 4'd0;
+            issue <= 4'd0;
+            parked <= 1'b0;
+            parked_banks <= 4'd0;
+            parked_slot <= 1'b0;
+            parked_ack <= 1'b0;
+            flush_issued <= 1'b0;
+        end else begin
+            if (header_accept)
+                tail <= tail + 4'd1;
+            if (commit)
+                head <= head + 4'd1;
+
+            if (cancel)
+                issue <= head;
+            else if (issue_taken)
+                issue <= issue + 4'd1;
+
+            if (cancel) begin
+                parked <= 1'b1;
+                parked_banks <= park_banks;
+                parked_slot <= park_slot;
+                parked_ack <= park_ack;
+            end else if (parked & resource_back) begin
+                parked <= 1'b0;
+            end
+
+            // Requests behind a flush are not issued until it has been acknowledged
+            if (cancel | (commit & head_is_flush))
+                flush_issued <= 1'b0;
+            else if (issue_taken & issue_is_flush)
+                flush_issued <= 1'b1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,97 @@
+// Landing queue for beats that arrive under credit, with an optional bypass.
+// A beat that arrives is always written into the entry at the write pointer,
+// and the pointer moves only when the beat is kept, so the entry clock gates do
+// not wait for the pop decision. Every beat that leaves, stored or bypassed,
+// returns one credit pulse in the next cycle.
+module llc_landing_buffer #(
+    parameter WIDTH  = 256,
+    parameter DEPTH  = 4,
+    parameter BYPASS = 0
+) (
+    input  wire             clk,
+    input  wire             reset,
+    input  wire             scan_en,
+    input  wire             in_valid,
+    input  wire [WIDTH-1:0] in_data,
+    output wire             out_valid,
+    output wire [WIDTH-1:0] out_data,
+    input  wire             pop,
+    output wire             empty,
+    output wire             full,
+    output reg              credit
+);
+
+    reg  [DEPTH-1:0]       write_pointer;
+    reg  [DEPTH-1:0]       read_pointer;
+    reg  [DEPTH-1:0]       level;
+    wire [DEPTH*WIDTH-1:0] storage;
+    reg  [WIDTH-1:0]       head;
+
+    // Entries, one clock gate each
+    genvar i;
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : entry
+            wire            entry_clk;
+            reg [WIDTH-1:0] value;
+
+            llc_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (in_valid & write_pointer[i]),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                value <= in_data;
+
+            assign storage[i*WIDTH +: WIDTH] = value;
+        end
+    endgenerate
+
+    // Head entry
+    integer j;
+    always @(*) begin
+        head = {WIDTH{1'b0}};
+        for (j = 0; j < DEPTH; j = j + 1)
+            head = head | (storage[j*WIDTH +: WIDTH] & {WIDTH{read_pointer[j]}});
+    end
+
+    assign empty = ~level[0];
+    assign full = level[DEPTH-1];
+
+    // Bypass of an empty queue
+    generate
+        if (BYPASS != 0) begin : pass
+            assign out_valid = ~empty | in_valid;
+            assign out_data = empty ? in_data : head;
+        end else begin : hold
+            assign out_valid = ~empty;
+            assign out_data = head;
+        end
+    endgenerate
+
+    wire bypassed = (BYPASS != 0) & empty & pop;
+    wire keep = in_valid & ~bypassed;
+    wire take = pop & ~empty;
+
+    // Pointers and fill level
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+            level <= {DEPTH{1'b0}};
+            credit <= 1'b0;
+        end else begin
+            if (keep)
+                write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+            if (take)
+                read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+            if (keep & ~take)
+                level <= {level[DEPTH-2:0], 1'b1};
+            else if (take & ~keep)
+                level <= {1'b0, level[DEPTH-1:1]};
+            credit <= pop & out_valid;
+        end
+    end
+
+endmodule

@@ -89,9 +89,9 @@ Scan
 port               width  use
 =================  =====  ==================================================
 ``scan_en``        1      1 selects shift, 0 in functional mode
-``scan_in``        26     bits 0 to 5 the top's chains, bit 6 + 5b + k chain k
+``scan_in``        34     bits 0 to 13 the top's chains, bit 14 + 5b + k chain k
                           of bank b
-``scan_out``       26     numbered as ``scan_in``
+``scan_out``       34     numbered as ``scan_in``
 =================  =====  ==================================================
 
 Shift runs at 100 MHz (10 ns). Each chain holds at most 1,500 flops, and the

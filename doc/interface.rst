@@ -42,8 +42,8 @@ port               direction  width  meaning
 ``clk``            in         1      the only clock
 ``rst_n``          in         1      synchronous reset, active low
 ``scan_en``        in         1      1 selects scan shift
-``scan_in``        in         26     chain inputs: 0 to 5 top chains, 6 + 5b + k chain k of bank b
-``scan_out``       out        26     chain outputs, numbered as ``scan_in``
+``scan_in``        in         34     chain inputs: 0 to 13 top chains, 14 + 5b + k chain k of bank b
+``scan_out``       out        34     chain outputs, numbered as ``scan_in``
 =================  =========  =====  ===============================================
 
 Request channel (from the router stop)
@@ -329,7 +329,7 @@ port                       direction  width  meaning
 =========================  =========  =====  ================================================
 
 Credits start full after reset: 4 commands, 4 write data beats, 6 response
-beats, 4 writeback beats and 4 notes.
+beats, 2 writeback beats and 4 notes.
 
 Commands
 ~~~~~~~~

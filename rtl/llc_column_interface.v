@@ -146,7 +146,7 @@ module llc_column_interface #(
 
             llc_landing_buffer #(
                 .WIDTH  (WRITEBACK_WIDTH),
-                .DEPTH  (4),
+                .DEPTH  (2),
                 .BYPASS (0)
             ) u_writeback (
                 .clk       (clk),

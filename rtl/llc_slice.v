@@ -3,8 +3,8 @@ module llc_slice (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire [25:0]  scan_in,
-    output wire [25:0]  scan_out,
+    input  wire [33:0]  scan_in,
+    output wire [33:0]  scan_out,
 
     input  wire         req_valid,
     output wire         req_ready,
@@ -358,8 +358,8 @@ module llc_slice (
         .clk                 (clk),
         .rst_n               (bank_rst_n),
         .scan_en             (scan_en),
-        .scan_in             (scan_in[10:6]),
-        .scan_out            (scan_out[10:6]),
+        .scan_in             (scan_in[18:14]),
+        .scan_out            (scan_out[18:14]),
         .cmd_valid           (cmd_valid[0]),
         .cmd_op              (cmd_op[2:0]),
         .cmd_set             (cmd_set[5:0]),
@@ -399,8 +399,8 @@ module llc_slice (
         .clk                 (clk),
         .rst_n               (bank_rst_n),
         .scan_en             (scan_en),
-        .scan_in             (scan_in[15:11]),
-        .scan_out            (scan_out[15:11]),
+        .scan_in             (scan_in[23:19]),
+        .scan_out            (scan_out[23:19]),
         .cmd_valid           (cmd_valid[1]),
         .cmd_op              (cmd_op[5:3]),
         .cmd_set             (cmd_set[11:6]),
@@ -440,8 +440,8 @@ module llc_slice (
         .clk                 (clk),
         .rst_n               (bank_rst_n),
         .scan_en             (scan_en),
-        .scan_in             (scan_in[20:16]),
-        .scan_out            (scan_out[20:16]),
+        .scan_in             (scan_in[28:24]),
+        .scan_out            (scan_out[28:24]),
         .cmd_valid           (cmd_valid[2]),
         .cmd_op              (cmd_op[8:6]),
         .cmd_set             (cmd_set[17:12]),
@@ -481,8 +481,8 @@ module llc_slice (
         .clk                 (clk),
         .rst_n               (bank_rst_n),
         .scan_en             (scan_en),
-        .scan_in             (scan_in[25:21]),
-        .scan_out            (scan_out[25:21]),
+        .scan_in             (scan_in[33:29]),
+        .scan_out            (scan_out[33:29]),
         .cmd_valid           (cmd_valid[3]),
         .cmd_op              (cmd_op[11:9]),
         .cmd_set             (cmd_set[23:18]),
@@ -518,8 +518,8 @@ module llc_slice (
     );
 
     // Top chains are stitched after synthesis
-    wire [5:0] unused_scan_in = scan_in[5:0];
+    wire [13:0] unused_scan_in = scan_in[13:0];
 
-    assign scan_out[5:0] = 6'd0;
+    assign scan_out[13:0] = 14'd0;
 
 endmodule

@@ -1,0 +1,47 @@
+// Back-pointer row decode and owner match, one byte per data way
+module llc_bank_lookup (
+    input  wire [63:0] row,
+    input  wire [4:0]  owner,
+    output reg  [7:0]  valid,
+    output reg  [7:0]  dirty,
+    output reg  [7:0]  bad,
+    output reg  [39:0] owners,
+    output wire        any_hit,
+    output reg  [2:0]  hit_way,
+    output wire [3:0]  hit_pair,
+    output wire        hit_odd,
+    output wire        hit_dirty
+);
+
+    reg [7:0] entry;
+    reg [7:0] hit;
+    integer   w;
+
+    // A byte is {tag way, C2, valid, dirty, parity}, and owner is {C2, tag way}
+    always @* begin
+        for (w = 0; w < 8; w = w + 1) begin
+            entry = row[8*w +: 8];
+            bad[w] = ^entry;
+            valid[w] = entry[2] & ~bad[w];
+            dirty[w] = entry[1] & valid[w];
+            owners[5*w +: 5] = {entry[4:3], entry[7:5]};
+            hit[w] = valid[w] & ({entry[4:3], entry[7:5]} == owner);
+        end
+    end
+
+    always @* begin
+        hit_way = 3'd0;
+        for (w = 7; w >= 0; w = w - 1) begin
+            if (hit[w])
+                hit_way = w[2:0];
+        end
+    end
+
+    // The data pair and row are taken from the hit vector directly, which is
+    // shorter than encoding the way and decoding it again
+    assign hit_pair = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
+    assign hit_odd = hit[7] | hit[5] | hit[3] | hit[1];
+    assign any_hit = |hit_pair;
+    assign hit_dirty = |(hit & dirty);
+
+endmodule

@@ -5,8 +5,9 @@ The plan was reviewed from the requirements and the plan alone, before any
 design work, and each finding below is a case that failed on the plan at the
 time. R1 to R13 are from the design review of the plan. S1 to S6 are from a
 second review of the plan, and each of them held. The plan now carries every
-fix. Bench runs are named by their plusargs. A run marked "planned" does not
-exist yet.
+fix. Bench runs are named by their plusargs, and the bench passes all eleven
+runs (the seven tests, ``test=random`` with seeds 1 to 5) on the RTL of this
+commit. A run marked "planned" does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,49 +26,49 @@ exist yet.
      - Notes need no credit, never fail and are never cancelled. A failing
        request waits at the ingress head, and a waiting note takes T0 within
        four cycles, at once while a request waits.
-     - ``model/pipeline.m``, ``test=pressure`` (both planned)
+     - ``test=pressure``, ``model/pipeline.m`` (planned)
    * - R2
      - A write to a line with a pending fill was taken as a hit, and the later
        fill overwrote it with old data.
      - serious
      - A command to a line with a pending fill waits in the retry queue until
        the fill is installed.
-     - ``test=collisions``, ``model/messages.m`` (both planned)
+     - ``test=collisions``, ``model/messages.m`` (planned)
    * - R3
      - A sector miss reset the way's count to 0, so alternating sectors in one
        tag set evicted each other before any line arrived.
      - serious
      - The count is set to 1 at allocation, and the first line's
        ``installed`` note is flagged and not counted again.
-     - ``test=collisions``, ``model/pipeline.m`` (both planned)
+     - ``test=collisions``, ``model/pipeline.m`` (planned)
    * - R4
      - Misses beyond one bank's fill buffers stalled its queue, its credits ran
        out and hits to every bank stopped.
      - serious
      - A retry queue in each bank lets commands to other lines pass one that
        waits.
-     - ``test=pressure`` (hit beat rate), ``model/messages.m`` (both planned)
+     - ``test=pressure`` (hit beat rate), ``model/messages.m`` (planned)
    * - R5
      - A request completed on the edge after ``rst_n`` was sampled low and was
        lost. After scan the port flops showed random valid and ready.
      - serious
      - Every ready and valid output is gated by the registered reset state and
        by ``scan_en``. The slice is reset after scan.
-     - ``test=reset``, ``test=shift`` (both planned)
+     - ``test=reset``, ``test=shift``
    * - R6
      - A tag-way mask of zero left no victim, and a data-way mask of zero
        stalled a bank for ever.
      - serious
      - A mask of zero is refused with an error and the old mask kept. A bank
        whose allowed ways are all reserved waits for a fill.
-     - ``test=config`` (planned)
+     - ``test=config``
    * - R7
      - A fill from before a reset arrived after the sweep under a reused id and
        was installed.
      - serious
      - The controller and requester are reset with the slice, as the interface
        requires.
-     - ``test=reset`` (planned)
+     - ``test=reset``
    * - R8
      - A central crossbar put about 2,400 signals across one cut of the spine.
      - serious
@@ -81,14 +82,14 @@ exist yet.
      - serious
      - The command register is loaded at the end of T2, and the back-pointer
        macro reads ``cmd_set`` straight from the bank port.
-     - "bank placement", "slice placement", ``test=workload``
-       (``hit_latency_cycles``) (all planned)
+     - ``test=workload`` (``hit_latency_cycles``), "bank placement" and
+       "slice placement" (planned)
    * - R10
      - A sector miss sent two commands to its own bank in one cycle.
      - serious
      - One ``replace`` goes to the request's bank and ``invalidate`` to the
        others.
-     - ``model/pipeline.m``, ``test=collisions`` (both planned)
+     - ``test=collisions``, ``model/pipeline.m`` (planned)
    * - R11
      - The clock path to ``u_bank3`` came close to the 590 ps insertion limit,
        and over it with the default wire estimate.
@@ -116,7 +117,7 @@ exist yet.
      - A command waits behind waiting commands with the same owner or line.
        ``invalidate`` carries the old line, and a waiting ``replace`` holds
        back its tag set.
-     - ``test=collisions``, ``model/messages.m`` (both planned)
+     - ``test=collisions``, ``model/messages.m`` (planned)
    * - S2
      - Commit conditions registered in T1 let two requests take the last slot
        or credit, and a hit turned into a miss by forwarding was never checked
@@ -124,7 +125,7 @@ exist yet.
      - serious
      - T1 registers a hit and a miss condition after subtracting what T2 may
        take, and T2 picks one after forwarding.
-     - ``model/pipeline.m``, ``test=pressure`` (both planned)
+     - ``test=pressure``, ``model/pipeline.m`` (planned)
    * - S3
      - A write to a line whose fill was marked not to be installed either
        waited for ever or was written back before the older read's miss went
@@ -133,7 +134,7 @@ exist yet.
      - Later commands to that line wait until the marked fill has completed
        and returned its data, then look up again.
      - ``test=collisions`` with ``mem_req_ready`` held low,
-       ``model/messages.m`` (both planned)
+       ``model/messages.m`` (planned)
    * - S4
      - A parity failure had no defined outcome, so a damaged tag turned into a
        silent miss and a wrong writeback address.
@@ -141,7 +142,7 @@ exist yet.
      - Every way read is checked. A failing tag way is left out and its lines
        never written back, a failing back-pointer is dropped, and the response
        has ``rsp_error``.
-     - ``test=config`` (injection and detection, planned)
+     - ``test=config`` (injection and detection)
    * - S5
      - Port delays had no clock reference, and counted from the pin they left
        nothing after 540 ps of insertion.
@@ -155,4 +156,4 @@ exist yet.
      - serious
      - The internal reset is stretched to nine cycles at both levels before
        the sweep.
-     - ``test=reset`` with a one-cycle reset in mid-traffic (planned)
+     - ``test=reset`` with a one-cycle reset in mid-traffic

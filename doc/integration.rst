@@ -16,7 +16,7 @@ Pins and edges
 =======  ===============================================  =====  ====================================
 edge     pins                                             count  layers
 =======  ===============================================  =====  ====================================
-west     ``req_*``, ``rsp_*``, ``rst_n``, ``scan_*``      641    M4 and M6, on the spine's 71 um only
+west     ``req_*``, ``rsp_*``, ``rst_n``, ``scan_*``      657    M4 and M6, on the spine's 71 um only
 east     ``mem_req_*``, ``mem_fill_*``, ``mem_wb_*``      612    M4 and M6, on the spine's 71 um only
 south    ``clk``, at the southwest corner                 1      M7
 north    none                                             0
@@ -98,8 +98,8 @@ Shift runs at 100 MHz (10 ns). Each chain holds at most 1,500 flops, and the
 chains of one level are within 10% of each other in length. ``scan_en`` also
 enables every clock gate, so every flop shifts. While ``scan_en`` is high every
 ready and valid output is low, and the slice must be reset after scan before
-functional use. The chain count of the top is checked at the first synthesis
-and may grow, as the plan explains under Sizes and margins.
+functional use. The top has 14 chains and each bank 5, which leaves the top's
+chains at about 1,300 flops by the count of the RTL.
 
 Power
 -----

@@ -82,8 +82,8 @@ port               direction  width  meaning
 =================  =========  =====  ===============================================
 
 A read returns two beats in line order, bytes 0 to 31 first. A write and a
-configuration request return one beat. The beats of one response are
-consecutive on the channel.
+configuration request return one beat. No other beat is placed between the two
+beats of a read, but ``rsp_valid`` may be low for a cycle between them.
 
 Memory side (to and from the controller)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,10 +134,16 @@ other      none                        refused with ``rsp_error``
 =========  ==================  ======  ===================================================
 
 A mask of zero is refused with ``rsp_error`` high, and the old mask is kept. A
-mask change applies to every request accepted after the configuration request.
-The flush is acknowledged once every dirty line has been accepted on
-``mem_wb_*``, and requests accepted after a flush wait until its
-acknowledgement has been sent.
+tag-way mask applies to every request accepted after the configuration request.
+A data-way mask applies to every line allocation that a bank makes after the
+mask has reached it, which includes older requests that were still waiting in
+that bank. Requests accepted after a flush wait until its acknowledgement has
+been sent. When the flush is acknowledged, every line whose writes were all
+acknowledged before the flush was accepted has been accepted on ``mem_wb_*``,
+unless a parity error dropped it. A writeback always carries data that was
+written to that line since reset.
+The acknowledgement of a flush always has ``rsp_error`` low, also when the walk
+met a tag way that failed parity.
 
 Parity errors
 -------------
@@ -146,14 +152,23 @@ Every tag way and every back-pointer that a lookup reads is checked. A tag way
 whose parity fails is excluded from hits and from victim choice, its lines are
 never written back, and the next flush drops them and rewrites the way. When
 every way that the tag-way mask allows has failed, a sector miss replaces one
-of them instead and drops its lines. Until
-that flush, every request whose lookup reads that tag set has ``rsp_error``
-high. A back-pointer whose parity fails is cleared, and its line is dropped
-without a writeback. The response of the request whose command found it has
-``rsp_error`` high. An error that only an invalidation or a ``config`` command finds is not
-reported.
+of them instead and drops its lines. Until that flush, every request whose
+lookup reads that tag set has ``rsp_error`` high. A back-pointer whose parity
+fails is cleared, and its line is dropped without a writeback. The response of
+a request whose command finds a failed back-pointer anywhere in its data set
+has ``rsp_error`` high. An error that only an invalidation or a ``config``
+command finds is not reported.
+
 A request with an error still completes. A read returns two beats, whose data
-may be stale, and a write is acknowledged.
+may be stale, and a write is acknowledged. In detail:
+
+- A write that meets a failed tag way is applied. If its sector was held by
+  that way, the write allocates the sector again in another way, and later
+  reads of the line return the written data.
+- A read whose own back-pointer failed misses its line, fetches it on
+  ``mem_req_*`` and installs it again, so it returns the controller's copy of
+  the line.
+- A flush walk that meets a failed tag way does not report it, as above.
 
 A tag write is checked when a later lookup reads it from the macro. A lookup
 that takes the tag by forwarding from the write just before it does not see the
@@ -193,7 +208,8 @@ fill buffer or writeback buffer        a request that finds none waits in the ba
 all allowed data ways reserved         the request waits until a fill completes
 eviction slot or command credit        a request that finds none waits at the ingress with every later
                                        request, nothing is refused
-write data queue                       ``req_ready`` stays low while any bank's write data queue is full
+ingress queue, write data queue        ``req_ready`` is low while the ingress queue holds 8 requests or any
+                                       bank has no write data credit left, whatever the offered request
 configuration against traffic          a mask applies to requests accepted after it, parity injection to
                                        the next tag write and back-pointer write after it
 configuration acknowledgement          order against other responses is free
@@ -204,6 +220,28 @@ fills of different ids                 order is free, and beats of different fil
 reset in mid-traffic                   every transaction not yet answered is dropped, see Reset and scan
 scan in mid-traffic                    every transaction is lost, and the slice must be reset
 =====================================  ===================================================================
+
+Queue sizes
+-----------
+
+These sizes decide how far requests overlap and where one waits. They are seen
+at the ports only through timing.
+
+================================  ==========  =============================================
+resource                          size        a request that finds it full
+================================  ==========  =============================================
+ingress queue                     8 requests  is not taken, ``req_ready`` low
+write data credits, per bank      2 lines     is not taken, ``req_ready`` low
+eviction slots                    4           waits at the ingress head (sector miss, flush)
+command credits, per bank         4           waits at the ingress head
+retry queue, per bank             4           waits at the head of the bank's command queue
+fill buffers, per bank            2 (note)    waits in the retry queue (read that misses)
+writeback buffers, per bank       2 (note)    waits in the retry queue (dirty victim)
+response credits, per bank        6 beats     waits in the bank until responses drain
+================================  ==========  =============================================
+
+Note that the number of fill and writeback buffers is the bank parameter
+``LINE_BUFFERS``, 2 in this design and allowed from 1 to 3.
 
 Timing of a read hit and a write
 --------------------------------
@@ -226,8 +264,9 @@ request is, for orientation.
    rd_valid (bank)                                 A0  A1
    rsp_valid                                           A0  A1
 
-An uncontended write takes its two beats in cycles -1 and 0, writes the data
-pair in cycles 6 and 7, and is acknowledged on ``rsp_`` in cycle 9. The beats
+An uncontended write that hits its line takes its two beats in cycles -1 and
+0, writes the data pair in cycles 6 and 7, and is acknowledged on ``rsp_`` in
+cycle 9. A write that misses its line is acknowledged in cycle 11. The beats
 reach the bank's write data queue before the command does. As for the read,
 only the outcome is required, and the rows show where the request is.
 
@@ -244,6 +283,23 @@ only the outcome is required, and the rows show where the request is.
    data pair write                                W0  W1
    rd_valid (bank)                                        W
    rsp_valid                                                  W
+
+Response time
+-------------
+
+The slice gives no upper bound on the time to a response or to a flush
+acknowledgement, because it moves only as fast as its neighbours let it. The
+controller sets the fill latency and both memory-side readies, and the
+requester sets ``rsp_ready``. Responses held back on ``rsp_`` use up the
+banks' response credits, and a bank without them takes no command, so one slow
+port can hold every request.
+
+The shortest times follow from the pipeline. A read hit takes 8 cycles to its
+first beat, as above. A flush walks at least 256 passes of 3 cycles each, so an
+empty cache takes at least 768 cycles. Every sector that the walk evicts takes
+at least six more T0 cycles (a second pass over its set, its tag write and its
+four ``invalidated`` notes), so a flush of all 2,048 sectors takes at least
+about 12,500 cycles.
 
 Reset and scan
 --------------

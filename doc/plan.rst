@@ -76,25 +76,43 @@ cycle after the read was enabled.
 Units
 -----
 
-==========================  ========  ========================================================================
-unit (module)               level     job
-==========================  ========  ========================================================================
-ingress                     top       request queue, write data to the banks, configuration decode
-tag pipeline                top       T0 macro read, T1 compare, T2 forwarding, replacement loop and commit
-eviction sequencer          top       eviction slots, writeback addresses, flush walk
-note queues                 top       one in-order queue per bank for notes
-memory side                 top       miss queue, writeback ordering, writeback mux, fill routing
-column interface (two)      top       write data and fill taps, ``rd_`` landing, first return and writeback mux
-return mux                  top       final response mux and the ``rsp_`` register at the west edge
-reset control               both      reset register, stretch, sweep counter, port gating
-bank (``llc_bank``)         bank      command and retry queues, back-pointer match, data-way victim,
-                                      fill and writeback buffers, write data queue
-==========================  ========  ========================================================================
+The top ``llc_slice`` holds the units below, one module each, and the four
+bank instances. Vectors over banks are flattened, bank b in the b-th field.
 
-The ingress, tag pipeline, eviction sequencer and note queues sit in
-``llc_control``. The other top units are modules of their own, named
-``llc_memory_side``, ``llc_column_interface``, ``llc_return_mux`` and
-``llc_reset_control``.
+================================  ==============================================================================
+module                            job and submodules
+================================  ==============================================================================
+``llc_reset_control``             reset register with an 8-cycle stretch, sweep counter, port enable
+``llc_control``                   wrapper of the control units below
+``llc_ingress``                   header queue of 8 requests, write data to the banks, configuration decode
+``llc_tag_pipeline``              T0 to T2, forwarding, commit, command registers, configuration registers,
+                                  with ``llc_replacement`` for the victim choice and PLRU touch
+``llc_eviction_sequencer``        4 eviction slots, note attribution, flush walk
+``llc_note_queue`` (four)         one 4-entry note queue per bank
+``llc_column_interface`` (two)    write data and fill taps, ``rd_`` landing queues (``llc_landing_buffer``),
+                                  first response and writeback mux (``llc_stream_merge``)
+``llc_return_mux``                west-edge landing of both column streams, configuration acknowledgement
+                                  register, ``rsp_`` register
+``llc_memory_side``               fill register, writeback address queues, writeback line landing and join,
+                                  ``mem_wb_`` register, one ``llc_miss_queue`` per bank, ``mem_req_`` register
+================================  ==============================================================================
+
+The bank ``llc_bank`` is built from these modules.
+
+================================  ==============================================================================
+module                            job
+================================  ==============================================================================
+``llc_reset_control``             the top's reset registered once more, no stretch, own sweep counter
+``llc_bank_control``              issue, B1 match and outcome, B2 and B3, back-pointer write, response beats,
+                                  with ``llc_bank_command_queue``, ``llc_bank_retry_queue``,
+                                  ``llc_bank_lookup`` and ``llc_bank_victim``
+``llc_bank_data_array``           four pairs of data macros and the one-hot read select
+``llc_bank_fill_buffers``         ``LINE_BUFFERS`` fill buffers with their line and owner checks
+``llc_bank_writeback_buffers``    ``LINE_BUFFERS`` writeback buffers, sent in allocation order
+``llc_bank_write_queue``          write data queue of two line slots
+``llc_bank_note_buffer``          four notes toward ``note_``
+``llc_bank_read_port``            the ``rd_`` output register and the writeback credits
+================================  ==============================================================================
 
 Operation
 ---------
@@ -129,15 +147,17 @@ data to the requester.
 Writes
 ~~~~~~
 
-The ingress sends a write's two beats to its bank's write data queue as they
-are accepted, in acceptance order. It takes a beat only when its bank's write
-data queue has room for it. ``req_ready`` is a flop and cannot look at the
-address, so it is low whenever any bank's queue is full. The bank binds each
-write command, as it enters the command queue, to the oldest two beats that no
-command holds yet. A write hit overwrites the line and sets dirty. A write miss
-allocates like a line miss but needs no fill, because a write always carries
-the whole line. Each write is acknowledged by one response beat after the array
-write.
+The ingress sends each beat of a write to its bank's write data queue in the
+cycle after it is accepted, and the header enters the ingress queue with the
+last beat. ``req_ready`` is a flop and cannot look at the address, so it is
+high only when the ingress queue has room and every bank has at least one write
+data credit left. Data lines and write commands reach a bank in the same order,
+and the bank pairs them in order, whichever side arrives first. A write hit
+overwrites the line and sets dirty. A write miss allocates like a line miss but
+needs no fill, because a write always carries the whole line. It reads a dirty
+victim out first and writes the new line in the two cycles after, so it takes
+two issue slots. Each write is acknowledged by one response beat after the
+array write.
 
 Sector miss
 ~~~~~~~~~~~
@@ -152,6 +172,13 @@ invalidates its line of the old owner, writes back a dirty one and answers with
 one ``invalidated`` note. The slot frees when all four banks have answered. The
 ``installed`` note that follows the ``replace`` has ``note_first`` set and is
 not counted again.
+
+Every sector miss takes a slot and sends these four commands, also when the
+victim way was invalid. The command enables then depend on the commit alone
+and not on the victim's valid bit, which is known only at the end of the
+replacement loop. The slot is marked to discard when the victim was invalid or
+its tag failed parity, and a victim whose tag failed parity gets ``invalidate
+discard`` in the other three banks.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -168,16 +195,25 @@ Configuration and flush
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration requests pass the tag pipeline in order with other requests. A
-tag-way mask takes effect at its T2. A data-way mask goes to all four banks as
-a ``config`` command and takes effect in each bank in command order. A mask of
-zero is refused with an error acknowledgement and the old mask is kept.
+tag-way mask takes effect at its T2, and T1 already uses it for the request
+behind. A data-way mask goes to all four banks as a ``config`` command and
+takes effect when that command passes B1. A bank's waiting commands that pass
+B1 later use the new mask too, also the older ones. Parity injection (select 3)
+also sends ``config`` to every bank, carrying the current data-way mask. A mask
+of zero is refused with an error acknowledgement and the old mask is kept, and
+a refused request only takes an acknowledgement. A bank ignores a data-way mask
+of zero, so that a line miss always has a way to take.
 
 A flush holds every younger request at the ingress. The eviction sequencer
-then walks the 256 tag sets through T0. Each pass evicts the first valid way of
-its set through a slot, like a sector miss without a new sector, and writes the
-way invalid. A way whose tag fails parity gets ``invalidate discard``. A set is
-walked again until no valid way is left. The flush is acknowledged once every
-slot is free and every writeback has been accepted on ``mem_wb_*``.
+then walks the 256 tag sets through T0, one pass at a time. Each pass evicts
+the lowest valid way of its set, or a way whose tag failed parity, through a
+slot, like a sector miss without a new sector, and writes the way invalid with
+good parity. A way whose tag failed parity gets ``invalidate discard``. The
+same set is walked again until no such way is left. The flush is acknowledged
+when the walk is done, every slot is free and the memory side has reported
+``writeback_idle`` with no writeback event for 4 cycles in a row. The memory
+side shows a new writeback on ``writeback_idle`` only one or two cycles after
+the event, and the four quiet cycles cover that.
 
 Tag pipeline
 ------------
@@ -203,6 +239,19 @@ that matches a sector just allocated therefore hits it, and a younger hit on a
 way just replaced becomes a miss. A forwarded tag is taken as written, so an
 injected parity error shows at the first lookup that reads the macro.
 
+Inside T1, T2 and the forwarding registers a count is a 4-bit thermometer code
+(count 2 is ``0011``), so that finding the emptiest way takes one gate per way.
+T2 converts it back to the 3-bit field of the macro before the write.
+
+T0 takes one operation a cycle. A request goes first, but a note takes T0
+whenever no request is offered, which includes the time a request waits at the
+ingress head. A note that has waited three cycles takes the next T0 cycle that
+no tag write holds. The tag writes of requests already in the pipeline can
+hold T0 for three more cycles, so requests keep notes out of T0 for at most
+six cycles in a row. The four note queues
+are served round-robin. A flush pass takes T0 only when no note waits, and no
+request issues during a flush.
+
 Commit conditions
 ~~~~~~~~~~~~~~~~~
 
@@ -211,13 +260,23 @@ and, for a sector miss, a slot is free. We register these conditions in T1
 because the credit counters are too far from the loop. T1 registers two
 conditions, one for a hit (a credit in the request's bank) and one for a miss
 (a credit in every bank and a free slot). Both are computed after subtracting
-what the operation in T2 of the same cycle may take, which is one credit in
-every bank and one slot whenever it is a request or a flush pass. T2 picks the
-hit or the miss condition after forwarding. Between T1 and T2 credits and slots
-can only come back, so the registered condition is never too optimistic. A
-data-way configuration needs a credit in every bank, and a flush pass needs
-what a miss needs. This closes two cases of the second review, where two
-requests took the last slot and where a hit turned into a miss after its check.
+what the operation in T2 of the same cycle may take. T2 picks the hit or the
+miss condition after forwarding. Between T1 and T2 credits and slots can only
+come back, so the registered condition is never too optimistic. This closes two
+cases of the second review, where two requests took the last slot and where a
+hit turned into a miss after its check.
+
+The subtraction is coarse. A request or a flush pass in T2 is taken to use a
+credit in every bank and a slot, although a hit uses one credit in one bank.
+T1 cannot know in time whether the operation in T2 hits, because that is
+decided by forwarding late in T2. The cost is a cancel and a replay of a few
+cycles when a bank is down to its last credit or only one slot is free.
+
+A configuration that sends ``config`` (data-way mask or parity injection) needs
+a credit in every bank. Every configuration except a flush also needs the
+one-entry acknowledgement register to be free. A flush pass needs what a miss
+needs. The command credits are 3-bit counters of 4 per bank, and the slots are
+counted from the sequencer's valid bits.
 
 Write data credits are not a T2 condition, since a write's beats are sent
 before its header enters T0.
@@ -228,8 +287,9 @@ Cancel and park
 A request that cannot commit is cancelled at T2 together with the younger
 requests in T0 and T1, which have written nothing. Requests stay in the ingress
 queue until they commit, so the oldest is simply tried again. It waits at the
-ingress head until the missing credit or slot has come back. Notes and flush
-passes in T0 and T1 are not cancelled.
+ingress head until what it lacked is back: a credit in each bank that it needs,
+a free slot for a sector miss, and the acknowledgement register for a
+configuration. Notes and flush passes in T0 and T1 are not cancelled.
 
 Bank pipeline
 -------------
@@ -237,46 +297,154 @@ Bank pipeline
 =====  =================  =============================================================================
 stage  hit cycle          work
 =====  =================  =============================================================================
-B0     4                  input flops capture the command, back-pointer macro reads the set
+B0     4                  issue choice, input flops capture the command, back-pointer macro reads the set
 B1     5                  owner match over 8 back-pointers with parity, line hit or miss, data-way victim,
-                          back-pointer write, data macro address
+                          outcome, back-pointer write register, data macro address
 B2     6, 7               data pair read or write, beat 0 then beat 1, ``rd_`` output register
 =====  =================  =============================================================================
 
-When the command queue is empty and B1 is free, the back-pointer macro takes
-its read address straight from ``cmd_set`` at the port, so the row is ready in
-B1 of the next cycle. Otherwise the row is read again when the command leaves
-the queue. B1 writes the back-pointer row at its end, and a read in that cycle
-returns the old row, so B1 forwards the previous B1's written bytes when the
-set is the same. A new command can enter B1 every second cycle, because the
-pair is busy for two.
+B0 issues one operation at most every second cycle, because the data pair is
+busy for two. A write miss holds B0 for two more cycles. The choice is made in
+this order.
 
-A complete fill goes ahead of the next command. It writes the pair in two
-cycles and sends its two beats to ``rd_`` from the fill buffer. Response beats
-and writeback beats share ``rd_`` with separate credits, and beats of one
-response or one writeback are never interleaved with another of the same kind.
+1. A fill buffer whose two beats are complete, which needs 2 response credits.
+2. The oldest retry queue entry that may be tried again.
+3. The head of the command queue.
+4. A command arriving at the port while the command queue is empty, which
+   bypasses the queue.
 
-The bank has ``LINE_BUFFERS`` fill buffers and as many writeback buffers
-(planned 2, allowed 1 to 3), a command queue of four entries, a retry queue of
-four entries and a write data queue of four beats.
+Every command needs at least 2 response credits and at most one note held in
+the note buffer, and one from the queue or the port also needs a free retry
+entry. The back-pointer macro reads the set of whichever source would be
+chosen, so when the bank is idle it takes its read address straight from
+``cmd_set`` at the port and the row is ready in B1 of the next cycle.
+``cmd_credit`` pulses when a command leaves the queue or bypasses it, not when
+it completes.
+
+B1 registers its back-pointer write, which reaches the macro in the next cycle.
+A read in that cycle returns the old row, so the next B1 merges the written
+bytes when its set is the same. The data-way round-robin pointer of the set is
+read in B0 into a register and updated in the cycle after B1, with the same
+forwarding.
+
+A complete fill writes the pair in two cycles and sends its two beats to
+``rd_`` from the fill buffer. A marked fill sends its beats without the write.
+Response beats take fixed cycles of the pipeline. Writeback beats use the
+``rd_`` cycles that responses leave free, under their own credits, so the two
+beats of one writeback need not be consecutive and a writeback never waits
+for response credits. Beats of one response or one writeback are never
+interleaved with another of the same kind.
+
+=========================================  ==========================================
+operation                                  ``rd_`` beats, cycles after the command
+=========================================  ==========================================
+read hit                                   3 and 4
+write hit (acknowledgement)                4
+write miss (acknowledgement)               6
+fill (after its second beat on ``fill_``)  4 and 5
+=========================================  ==========================================
+
+Replace
+~~~~~~~
+
+A ``replace`` runs as two passes. The first pass is the invalidate of the old
+owner, and it answers with the ``invalidated`` note. The command then stays in
+the retry queue as a read or a write with the first-line flag, ready at once,
+and the second pass does the allocation. Its place in the age order is kept,
+so later commands still wait behind it. We split it because a dirty invalidate
+and an allocation would both need the data pair and a back-pointer write in
+the same B1. This departs from the single pass that was first planned.
 
 Retry queue
 ~~~~~~~~~~~
 
-A command that cannot proceed moves from the head of the command queue into the
-retry queue and frees its command credit. A command waits when:
+A command that cannot proceed moves into the retry queue. Its command credit
+was already returned when it issued. The retry queue holds 4 commands in age
+order. A command waits for these reasons.
 
-- it needs a fill buffer or a writeback buffer and none is free,
-- its line has a pending fill, or a marked fill that has not completed
-  (rule 3 below),
-- every way that the data-way mask allows is reserved,
-- an older waiting command holds it back (rule 4 below).
+=======================================  ============================================================
+command                                  waits when
+=======================================  ============================================================
+read, write, replace pass 2              an older waiting command holds it back (rule 4), or
+                                         the line equals that of any active fill buffer, or
+                                         set and owner equal those of an unmarked fill buffer, or
+                                         for a write, its write data has not all arrived
+read or write that misses its line       also when no fill buffer is free (read only), no way that
+                                         the data-way mask allows is free of a pending fill, or the
+                                         round-robin victim is dirty and no writeback buffer is free
+invalidate, discard, replace pass 1      an older waiting command holds it back (rule 4), or the
+                                         line equals that of a marked fill buffer, or it hits a
+                                         dirty line and no writeback buffer is free
+=======================================  ============================================================
 
-A waiting command is tried again when a fill completes, a buffer frees or the
-command that held it back has left. The oldest eligible waiting command goes
-ahead of the command queue head. If the retry queue is full, the head of the
-command queue waits where it is, and the top soon runs out of credits for that
-bank.
+An ``invalidate`` whose owner matches an unmarked fill buffer marks it and
+clears the back-pointer (rule 3). A ``config`` command never waits. Note that
+the order check uses ``cmd_line``, which is why the top sends the old sector's
+line address in this bank with an ``invalidate``.
+
+A waiting entry is tried again only after something has changed since its last
+pass: a fill buffer was released or marked, a writeback buffer freed, a write
+data line completed, a retry entry completed, or a ``config`` passed. The
+oldest such entry goes ahead of the command queue. If the retry queue is full,
+the head of the command queue waits where it is, and the top soon runs out of
+credits for that bank.
+
+Write data queue
+~~~~~~~~~~~~~~~~
+
+The write data queue holds two lines of two beats. A data line and a write
+command are paired in order, and the side that comes first takes the lowest
+free slot and queues its number for the other side. Waiting writes can be
+passed, so slots free out of order. Both credits of a slot therefore go back,
+as two pulses, only after the slot is free, and the top's 4 write credits per
+bank never let a third line in.
+
+Queues and credits
+------------------
+
+Every crossing between units that are far apart runs under credits, so no ready
+signal makes a round trip along the spine. A landing queue always writes an
+arriving beat into its entry and returns one credit pulse in the cycle after a
+beat leaves, stored or bypassed.
+
+=====================================  =======  ================================================
+loop                                   credits  landing
+=====================================  =======  ================================================
+commands, top to each bank             4        command queue of 4 in the bank
+write data, top to each bank           4        write data queue of 2 lines in the bank
+response beats, bank to its column     6        6-beat queue with bypass in the column interface
+writeback beats, bank to its column    2        2-beat queue in the column interface
+notes, bank to the top                 4        note queue of 4 per bank in ``llc_control``
+column responses to the return mux     2        2-beat queue with bypass at the west edge
+column writebacks to the memory side   2        2-beat queue at the east edge
+=====================================  =======  ================================================
+
+The six response credits cover the loop from B1, where a read takes two, to
+the return of its second credit, so one bank alone streams a beat every cycle.
+``rd_credit_response`` goes into the counter without an input register to keep
+that loop short. The column streams carry whole responses and whole writeback
+lines, and the two banks of a column take turns.
+
+The bank has ``LINE_BUFFERS`` fill buffers and as many writeback buffers,
+planned 2 and allowed 1 to 3. Fill beats for a buffer number of
+``LINE_BUFFERS`` or more are ignored.
+
+The control sends miss and writeback events to the memory side without a
+ready, in the order of each bank's notes. The memory side holds them in a miss
+queue of 3 and a writeback address queue of 8 per bank. A bank has at most
+``LINE_BUFFERS`` misses outstanding, and a bank's announced writebacks sit in
+its writeback buffers, its column landing queue, the east landing queue or the
+port register, at most 5 lines with ``LINE_BUFFERS`` at 3. A writeback line
+starts on ``mem_wb_*`` only when both its beats have landed, so its beats leave
+back to back unless ``mem_wb_ready`` is low. The banks take turns on
+``mem_req_*``. A fill reaches the bank's ``fill_`` port 2 cycles after
+``mem_fill_*`` takes it, and write data reaches the bank one cycle after the
+control's ``wr_`` register.
+
+The return mux lets the sources take turns, west, east, then configuration, and
+never splits a response. ``config_ready`` is high while its one-entry register
+is empty. A response's second beat can reach ``rsp_`` a cycle late, but nothing
+is placed between the two beats.
 
 Hit schedule
 ------------
@@ -316,8 +484,13 @@ part of the third.
    notes take the slot's tag for writeback addresses and leave the resident
    sector's count alone.
 2. Memory order. A ``miss`` of bank b goes to ``mem_req_*`` only after every
-   writeback that bank b announced before it has been accepted on ``mem_wb_*``.
-   This is stronger than a rule per line, and simpler. The controller must
+   writeback that bank b announced before it has been accepted on ``mem_wb_*``,
+   or dropped if it was marked to discard. A writeback announced in the same
+   cycle as the miss counts as earlier. This is stronger than the rule per line
+   that was first planned. We keep it per bank because the memory side then
+   only counts each bank's pending writebacks, where a rule per line would
+   compare every miss with every queued address. The cost is that a miss may
+   wait for a writeback of another line of its bank. The controller must
    return, for a miss request, the data of every writeback to that line that it
    accepted earlier.
 3. Pending fills. An ``invalidate`` (or the invalidate part of a ``replace``)
@@ -347,39 +520,61 @@ exactly these.
 
 - Forwarding into T2 from the two previous T2 results of the same tag set, for
   tag, valid, count and PLRU.
-- A tag write holds T0 for the cycle after T2.
+- A tag write holds T0 for the cycle after T2. The state macros are written at
+  the end of T2 itself.
 - Forwarding into B1 from the previous B1's back-pointer write of the same data
   set.
 - A request that fails its commit condition is cancelled with the younger
   requests and the oldest waits at the ingress head.
-- Notes need no credit, never fail and are never cancelled. A waiting note takes
-  T0 ahead of requests after at most four cycles, and at once while a request
-  waits at the ingress head.
-- A flush pass takes T0 after waiting notes and ahead of requests.
+- Notes need no credit, never fail and are never cancelled. A note takes T0
+  at once when no request is offered, and after three cycles of waiting it
+  takes the next T0 cycle that no tag write holds.
+- A flush pass takes T0 only when no note waits, with one pass in flight.
 - Bank commands wait in the retry queue as listed under Retry queue.
 - A complete fill takes the data pair ahead of the next command.
+- B0 issues at most every second cycle, and a write miss holds it for two
+  more.
+- The memory side holds a miss while its bank has an earlier writeback
+  pending (rule 2). The completion of a writeback reaches the miss queues one
+  cycle late, which can only delay a miss, and a miss also waits while the
+  ``mem_wb_`` register holds a line of its bank.
 
 Parity errors
 -------------
 
-Every tag way and every back-pointer that a lookup reads is checked. A tag way
+Every tag way and every back-pointer that a lookup reads is checked. Parity
+bit 33 makes ``{parity, valid, tag}`` hold an even number of ones. A tag way
 whose parity fails is left out of hits and of victim choice. Its lines are
 never written back, because their address would come from a damaged tag. The
 memory side drops the data of such a line when a bank evicts it, and the next
 flush sends ``invalidate discard`` for the way and rewrites it. Until then
-every request that looks up that tag set sees the failure, and its response has
-``rsp_error`` set.
+every request that looks up that tag set sees the failure. T2 sets
+``cmd_error`` on the request's own command when any way of the set fails, and
+its response has ``rsp_error`` set. When every way that the tag-way mask allows
+has failed, a sector miss replaces one of them instead and its lines are
+dropped.
 
-A back-pointer whose parity fails is cleared in B1, and its line is dropped
-without a writeback. The response of the command that found it has
-``rd_error`` set. An ``invalidate`` or ``config`` command has no response, so
-an error it finds clears the line without a report. The dropped line's count
-stays one too high until its sector is replaced, which only skews victim
-choice.
+A request that meets a failed tag way is otherwise served as usual. A write
+whose own sector sat in that way misses the sector, allocates it again in
+another way and is applied there, so later reads return its data. The line
+under the failed way is dropped. A flush walk that meets a failed way is not
+reported, and the flush acknowledgement has ``rsp_error`` low.
+
+A back-pointer whose parity fails is cleared by the next pass over its set that
+proceeds, and its line is dropped without a writeback and without a note. The
+response of a command that found a failed byte anywhere in its set has
+``rd_error`` set. A command that waits keeps the error in its retry entry. An
+``invalidate`` or ``config`` command has no response, so an error it finds
+clears the line without a report. The dropped line's count stays one too high
+until its sector is replaced, which only skews victim choice. A read whose own
+line was dropped this way misses, fetches the line from memory and installs it
+again, so it returns the memory's copy with ``rsp_error`` set.
 
 A request that met an error still completes. A read returns two beats whose
 data may be stale. Parity injection, from the configuration register, lets the
-testbench reach all of this from the ports.
+testbench reach all of this from the ports. A tag injection inverts the parity
+of the next tag write. A back-pointer injection inverts the parity of every
+byte of the next back-pointer write in each bank, the cleared bytes included.
 
 Reset and initialization
 ------------------------
@@ -409,9 +604,10 @@ Scan and clock gating
 Every flop is a scan flop (``SDFHx*``), put in by the project's own script after
 synthesis. Scan flops have no asynchronous reset, which is one reason the reset
 is synchronous. Chains are stitched by location, hold at most 1,500 flops each
-and are balanced within 10% per level. The interface lists six top chains and
-five per bank, each on its own ``scan_in`` and ``scan_out`` bit. Note that the
-flop estimate under Sizes and margins needs more top chains.
+and are balanced within 10% per level. The top has 14 chains and each bank 5,
+each chain on its own ``scan_in`` and ``scan_out`` bit, so both ports are 34
+bits wide. Bits 0 to 13 are the top's chains and bit 14 + 5b + k is chain k of
+bank b. Until the chains are stitched, the RTL drives ``scan_out`` low.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate, so every flop shifts in scan. The shift clock is 10 ns. The slice
@@ -445,7 +641,7 @@ serves all four.
 
 In a bank the eight data macros stand upright along the outer edge as four
 pairs. The two macros of a pair are placed MY and R0, so that both pin columns
-face the channel between them, where that pair's data registers sit. The band
+face the channel between them, where that pair's address and data wiring meets. The band
 along the spine edge holds the command pipeline, the line buffers and the write
 data queue. The back-pointer macro lies (R90) in that band at the middle of the
 bank next to the ``cmd_`` pins, because it reads ``cmd_set`` straight from the
@@ -561,7 +757,7 @@ Die outline
 The die width is two banks and the channel, 2 x 271.3 + 12 = 554.6 um. Its
 height is two banks and the spine, 2 x 103.1 + 71 = 277.3 um, which makes the
 2:1 rectangle. The die is 0.154 mm2. The top's cells, estimated below at about
-7,400 um2, and its 3,562 um2 of macros fill about 26% of the spine and
+7,800 um2, and its 3,562 um2 of macros fill about 27% of the spine and
 channels.
 
 Pins
@@ -570,30 +766,45 @@ Pins
 =========================  =====  ===================================================================
 edge                       pins   room
 =========================  =====  ===================================================================
-slice west (spine only)    641    71 um gives 1,479 M4 and 1,109 M6 tracks, a pin on every other one
+slice west (spine only)    657    71 um gives 1,479 M4 and 1,109 M6 tracks, a pin on every other one
 slice east (spine only)    612    as the west edge
 bank pin edge              930    60% of 271.3 um is 163 um, 3,391 M5 tracks
 =========================  =====  ===================================================================
 
-The west edge carries ``req_*`` (317), ``rsp_*`` (270), ``scan_*`` (53) and
+The west edge carries ``req_*`` (317), ``rsp_*`` (270), ``scan_*`` (69) and
 ``rst_n``. The east edge carries ``mem_req_*`` (48), ``mem_fill_*`` (263) and
 ``mem_wb_*`` (301).
 
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-The requirements plan about 24,000 cells per bank and 18,000 at the top. The
-top's flops are estimated at about 17,000, of which the ``rd_`` landing buffers
-alone take 10,500 (four banks with 6 response and 4 writeback beats of 257 to
-268 bits). With about 3,200 hold buffers on macro inputs and about 4,000 spine
-repeaters, the top comes to about 32,000 cells and 7,400 um2. Both figures are
-estimates to be redone from the first synthesis, which then sets
+The requirements plan about 24,000 cells per bank and 18,000 at the top. We
+counted the flops of the RTL as built, and most of the top's are in the landing
+queues.
+
+===========================================  =========================  ======
+top flops                                    derivation                 flops
+===========================================  =========================  ======
+``rd_`` landing queues                       4 x (6 x 267 + 2 x 257)    8,464
+return mux landing queues                    2 x 2 x 267                1,068
+memory side line landing queues              2 x 2 x 259                1,036
+writeback address queues                     4 x 8 x 43                 1,376
+taps, ingress, note queues, tag pipeline     rest of the RTL            6,200
+total                                                                   18,200
+===========================================  =========================  ======
+
+With about 3,200 hold buffers on macro inputs, about 4,000 spine repeaters and
+the logic, the top comes to about 33,000 cells and 7,800 um2 (18,200 scan flops
+at 0.3645 um2 and 15,000 other cells at 0.08 um2). The bank as built has about
+4,850 flops, fewer than the 6,100 of the outline estimate, because its data
+pairs have no output registers and their read data goes straight to the
+``rd_`` register. The outline keeps the estimate, which leaves about 460 um2
+of margin. Both figures are redone from the first synthesis, which then sets
 ``LINE_BUFFERS``.
 
-At 1,500 flops a chain, 17,000 top flops need at least 12 chains, where the
-interface has six. The bank's 6,100 flops fit its five chains at about 1,220
-each. The top's chain count and the scan port width are settled at the first
-synthesis.
+At 1,500 flops a chain, the top's 18,200 flops need at least 13 chains. The top
+has 14, about 1,300 flops each, which leaves room for flops that synthesis adds.
+The bank's 4,850 flops fit its five chains at about 970 each.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -630,18 +841,42 @@ the top, 146 mW of macros in all.
 Verification
 ------------
 
-Two Murphi models check the protocol before the RTL of the tag pipeline,
-eviction sequencer and bank control. The message model has two banks, one tag
-set of two ways, one data set of two ways and two eviction slots, with
-commands, notes, retry queue, fills and writebacks. The pipeline model follows
-T0 to T2 and the bank's B0 and B1 with the macros' read and write timing and
-exactly the forwarding, parking and note priority above. Both check data,
-ownership, order and deadlock. What they find, and what had to be decided, is
-added here, and each counterexample becomes a testbench case.
+Two Murphi models are planned for the protocol and do not exist yet. The
+message model has two banks, one tag set of two ways, one data set of two ways
+and two eviction slots, with commands, notes, retry queue, fills and
+writebacks. The pipeline model follows T0 to T2 and the bank's B0 and B1 with
+the macros' read and write timing and exactly the forwarding, parking and note
+priority above. Both check data, ownership, order and deadlock. What they find,
+and what had to be decided, is added here, and each counterexample becomes a
+testbench case.
 
 The top-level testbench is written from this specification and the interface,
 with a reference model and a shadow memory. It checks every response and every
-memory-side transaction, and tests each bank where it stands. Its workload run
-prints ``FIGURE hit_beats_per_cycle`` (at least 0.98) and
-``FIGURE hit_latency_cycles`` (at most 9). The design review lists which run
-covers each case of both reviews.
+memory-side transaction, and tests each bank where it stands. A run is chosen
+with the plusarg ``test``, and ``seed`` sets the random choices.
+
+==============  ==========================================================================
+run             contents
+==============  ==========================================================================
+``workload``    uncontended hits, sustained hits over the four banks, then mixed traffic
+                for power. Prints ``FIGURE hit_latency_cycles`` (at most 9) and
+                ``FIGURE hit_beats_per_cycle`` (at least 0.98).
+``collisions``  same line, same tag set and same sector: slow fills, alternating sector
+                misses, sector misses on a 256-byte stride, waiting invalidates, marked
+                fills, misses behind writebacks
+``pressure``    misses beyond bank 0's buffers with every slot busy while hits stream to
+                the other banks, with the hit beat rate measured
+``config``      zero masks, a one-way data mask with its way pending, refused selects,
+                flushes under traffic, tag and back-pointer parity injection
+``reset``       reset in mid-traffic on every port, one-cycle resets, an access waiting
+                through reset and sweep, full queues with responses held back
+``shift``       scan shift with traffic offered, then reset and traffic
+``random``      random mixes with back-pressure on both sides, run with seeds 1 to 5
+==============  ==========================================================================
+
+Every run ends with a flush and compares memory with the shadow memory. At
+the flush acknowledgement, every line whose writes were all acknowledged
+before the flush was accepted must be in memory. A writeback must carry data
+that was written to that line since reset. The bench passes all eleven runs on
+the RTL of this commit. The design review lists which run covers each case of
+both reviews.

@@ -63,6 +63,8 @@ module llc_bank_retry_queue (
     reg  [1:0]  free_index;
     reg  [3:0]  pick_vector;
     reg  [3:0]  match;
+    reg  [3:0]  removes_sector;
+    reg  [3:0]  same_tag_set;
     reg  [3:0]  ahead;
     wire [65:0] pick_entry;
     integer     i;
@@ -158,9 +160,14 @@ module llc_bank_retry_queue (
     assign pick_slot = pick_entry[0];
 
     // Older waiting commands of the same owner or line
+    // A waiting invalidate also holds back every command of its tag set, because
+    // the sector it removes may come back in another way before it has run, and
+    // that copy must not miss past the old dirty line.
     always @* begin
         for (i = 0; i < 4; i = i + 1) begin
-            match[i] = ((entries[i][62:57] == check_set) & (entries[i][56:52] == check_owner)) | (entries[i][43:2] == check_line);
+            removes_sector[i] = ~second[i] & ((entries[i][65:63] == 3'd2) | (entries[i][65:63] == 3'd3) | (entries[i][65:63] == 3'd4) | (entries[i][65:63] == 3'd5));
+            same_tag_set[i] = (entries[i][62:57] == check_set) & (entries[i][56:55] == check_owner[4:3]);
+            match[i] = (same_tag_set[i] & (entries[i][56:52] == check_owner)) | (entries[i][43:2] == check_line) | (same_tag_set[i] & removes_sector[i]);
             if (check_from_retry)
                 ahead[i] = older[i][check_index];
             else

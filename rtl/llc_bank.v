@@ -50,6 +50,7 @@ module llc_bank #(
     input  wire         note_credit
 );
 
+    reg          reset_n_port;
     wire         reset;
     wire         reset_n_out;
     wire         sweep_active;
@@ -147,12 +148,18 @@ module llc_bank #(
     wire         response_last;
     wire         response_error;
 
-    // Reset registered again at the bank, without stretch
+    // Reset registered again at the bank, without stretch. The port register in
+    // front keeps the reset logic away from the pin, and it delays the bank's
+    // reset and sweep by one more cycle behind the top's.
+    always @(posedge clk) begin
+        reset_n_port <= rst_n;
+    end
+
     llc_reset_control #(
         .STRETCH_CYCLES (0)
     ) u_reset_control (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n_port),
         .scan_en      (scan_en),
         .reset        (reset),
         .reset_n_out  (reset_n_out),

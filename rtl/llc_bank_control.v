@@ -1,8 +1,9 @@
 // Command pipeline of a bank. B0 issues one operation at most every two
 // cycles, a complete fill first, then a waiting command, then the command
-// queue, and a command that finds the bank idle sends its set straight from the
-// port to the back-pointer macro. B1 matches the back-pointer row against the
-// owner, and the command then completes, waits in the retry queue, or for a
+// queue, then the command in the port register. While nothing waits, the next
+// B0 slot is reserved for the port, and a command arriving in it sends its set
+// straight to the back-pointer macro. B1 matches the back-pointer row against
+// the owner, and the command then completes, waits in the retry queue, or for a
 // replace does its invalidate part and waits for its second pass. The data pair
 // is used in B1 and B2, and a write miss also takes the two cycles after.
 module llc_bank_control (
@@ -121,14 +122,26 @@ module llc_bank_control (
     localparam SOURCE_FILL = 2'd1;
     localparam SOURCE_ZERO = 2'd2;
 
+    // Port register
+    reg         port_valid;
+    reg  [2:0]  port_op;
+    reg  [5:0]  port_set;
+    reg  [4:0]  port_owner;
+    reg  [7:0]  port_id;
+    reg  [41:0] port_line;
+    reg         port_error;
+    reg         response_returned;
+
     // Issue state
     reg  [1:0]  hold;
+    reg         bypass_reserved;
+    reg         bypass_offered;
     reg  [2:0]  response_credits;
     reg  [7:0]  way_mask;
     reg         inject_parity;
 
     // B1 register
-    reg         b1_valid;
+    reg         b1_issued;
     reg         b1_install;
     reg  [1:0]  b1_buffer;
     reg         b1_from_retry;
@@ -141,7 +154,6 @@ module llc_bank_control (
     reg         b1_error;
     reg         b1_first;
     reg         b1_slot;
-    reg         b1_forward;
 
     // Back-pointer write, registered one cycle and forwarded to the next B1
     reg         pointer_pending;
@@ -204,16 +216,23 @@ module llc_bank_control (
     wire        retry_slot;
     wire        order_wait;
 
+    wire        bypass_taken;
+    wire        port_waiting;
     wire        slot_free;
+    wire        slot_internal;
     wire        response_room;
     wire        command_room;
     wire        pick_install;
     wire        pick_retry;
     wire        pick_queue;
+    wire        pick_port;
     wire        bypass_open;
-    wire        bypass;
+    wire        anything_waiting;
     wire        issue;
     wire [5:0]  issue_set;
+
+    wire        b1_valid;
+    wire        b1_forward;
 
     wire [63:0] row;
     wire [7:0]  way_valid;
@@ -287,17 +306,34 @@ module llc_bank_control (
         end
     endfunction
 
+    // Every command is captured here first. One that arrived in a slot open for
+    // the port issued there, and any other goes to the command queue or issues
+    // from this register.
+    always @(posedge clk) begin
+        port_valid <= cmd_valid;
+        port_op <= cmd_op;
+        port_set <= cmd_set;
+        port_owner <= cmd_owner;
+        port_id <= cmd_id;
+        port_line <= cmd_line;
+        port_error <= cmd_error;
+        response_returned <= rd_credit_response;
+    end
+
+    assign bypass_taken = bypass_offered & port_valid;
+    assign port_waiting = port_valid & ~bypass_taken;
+
     // Queues
     llc_bank_command_queue u_command_queue (
         .clk        (clk),
         .reset      (reset),
-        .push       (cmd_valid & ~bypass_open),
-        .push_op    (cmd_op),
-        .push_set   (cmd_set),
-        .push_owner (cmd_owner),
-        .push_id    (cmd_id),
-        .push_line  (cmd_line),
-        .push_error (cmd_error),
+        .push       (port_waiting & ~pick_port),
+        .push_op    (port_op),
+        .push_set   (port_set),
+        .push_owner (port_owner),
+        .push_id    (port_id),
+        .push_line  (port_line),
+        .push_error (port_error),
         .pop        (pick_queue),
         .head_valid (queue_valid),
         .head_op    (queue_op),
@@ -349,45 +385,69 @@ module llc_bank_control (
         .order_wait       (order_wait)
     );
 
-    // B0 issue choice
-    assign slot_free = (hold == 2'd0) & ~reset & ~sweep_active;
-    assign response_room = (response_credits >= 3'd2);
+    // B0 issue choice. A slot reserved for the port goes to the port alone, so
+    // the other sources wait one cycle when they become ready in it.
+    assign slot_free = (hold == 2'd0) & ~bypass_taken & ~reset & ~sweep_active;
+    assign slot_internal = slot_free & ~bypass_reserved;
+    assign response_room = (response_credits >= 3'd2) | ((response_credits == 3'd1) & response_returned);
     assign command_room = response_room & note_room;
-    assign pick_install = slot_free & fill_install_valid & response_room;
-    assign pick_retry = slot_free & ~fill_install_valid & retry_pick_valid & command_room;
-    assign pick_queue = slot_free & ~fill_install_valid & ~retry_pick_valid & queue_valid & command_room & retry_has_free;
-    assign bypass_open = slot_free & ~fill_install_valid & ~retry_pick_valid & ~queue_valid & command_room & retry_has_free;
-    assign bypass = bypass_open & cmd_valid;
-    assign issue = pick_install | pick_retry | pick_queue | bypass;
+    assign pick_install = slot_internal & fill_install_valid & response_room;
+    assign pick_retry = slot_internal & ~fill_install_valid & retry_pick_valid & command_room;
+    assign pick_queue = slot_internal & ~fill_install_valid & ~retry_pick_valid & queue_valid & command_room & retry_has_free;
+    assign pick_port = slot_internal & ~fill_install_valid & ~retry_pick_valid & ~queue_valid & port_waiting & command_room & retry_has_free;
+    assign bypass_open = slot_free & bypass_reserved & ~queue_valid & ~port_waiting & command_room & retry_has_free;
+    assign issue = pick_install | pick_retry | pick_queue | pick_port;
     assign fill_install_take = pick_install;
 
+    // The next slot is reserved while nothing waits. A command that arrives
+    // while B1 is busy then finds the following slot reserved and waits one
+    // more cycle, which we accept so that the macro's address select is a flop.
+    assign anything_waiting = fill_install_valid | retry_pick_valid | queue_valid | port_waiting;
+
     // The command is chosen by where one waits and not by whether it may
-    // issue, which keeps the wide selects off the issue decision. When the bank
-    // is idle the set goes from the port straight to the macro.
-    assign issue_set = retry_pick_valid ? retry_set : (queue_valid ? queue_set : cmd_set);
+    // issue, which keeps the wide selects off the issue decision. In a slot
+    // reserved for the port the set goes from the port straight to the macro.
+    assign issue_set = retry_pick_valid ? retry_set : (queue_valid ? queue_set : port_set);
     assign pointer_read_enable = slot_free;
-    assign pointer_read_address = issue_set;
+    assign pointer_read_address = bypass_reserved ? cmd_set : issue_set;
 
     always @(posedge clk) begin
         if (reset) begin
-            b1_valid <= 1'b0;
+            b1_issued <= 1'b0;
             b1_install <= 1'b0;
             b1_from_retry <= 1'b0;
+            bypass_reserved <= 1'b0;
+            bypass_offered <= 1'b0;
             cmd_credit <= 1'b0;
         end else begin
-            b1_valid <= issue;
+            b1_issued <= issue;
             b1_install <= pick_install;
             b1_from_retry <= pick_retry;
-            cmd_credit <= pick_queue | bypass;
+            bypass_reserved <= ~anything_waiting;
+            bypass_offered <= bypass_open;
+            cmd_credit <= pick_queue | pick_port | bypass_taken;
         end
     end
 
-    // The B1 register is loaded in every cycle but B1, the only one that reads it
+    // A command taken from the port is known only in B1, from the port register
+    assign b1_valid = b1_issued | bypass_taken;
+
+    // The B1 register is read only in B1. In a slot reserved for the port it
+    // takes the port's fields, with the reservation flop as its enable, also
+    // when no command issues. Otherwise it is loaded in every cycle but B1.
     always @(posedge clk) begin
-        if (!b1_valid) begin
+        if (bypass_reserved) begin
+            b1_op <= cmd_op;
+            b1_set <= cmd_set;
+            b1_owner <= cmd_owner;
+            b1_id <= cmd_id;
+            b1_line <= cmd_line;
+            b1_error <= cmd_error;
+            b1_first <= 1'b0;
+            b1_slot <= 1'b0;
+        end else if (!b1_valid) begin
             b1_buffer <= fill_install_index;
             b1_index <= retry_pick_index;
-            b1_forward <= (pointer_set == issue_set);
             if (retry_pick_valid) begin
                 b1_op <= retry_op;
                 b1_set <= retry_set;
@@ -407,12 +467,12 @@ module llc_bank_control (
                 b1_first <= 1'b0;
                 b1_slot <= 1'b0;
             end else begin
-                b1_op <= cmd_op;
-                b1_set <= cmd_set;
-                b1_owner <= cmd_owner;
-                b1_id <= cmd_id;
-                b1_line <= cmd_line;
-                b1_error <= cmd_error;
+                b1_op <= port_op;
+                b1_set <= port_set;
+                b1_owner <= port_owner;
+                b1_id <= port_id;
+                b1_line <= port_line;
+                b1_error <= port_error;
                 b1_first <= 1'b0;
                 b1_slot <= 1'b0;
             end
@@ -431,21 +491,23 @@ module llc_bank_control (
             hold <= hold - 2'd1;
     end
 
-    // Response credits are taken in B1, which never shares a cycle with B0.
-    // The returned credit goes straight into the counter, without an input
-    // register, because six credits stream one bank at a beat per cycle only
-    // with this loop as short as it is.
+    // Response credits are taken in B1, which never shares a cycle with B0. Six
+    // credits stream one bank at a beat per cycle only if the port register
+    // adds no cycle to the loop, so B0 counts a returned credit already while it
+    // sits in that register.
     assign response_used = (read_hit | install_pass) ? 2'd2 : ((write_hit | defer_write) ? 2'd1 : 2'd0);
 
     always @(posedge clk) begin
         if (reset)
             response_credits <= 3'd6;
         else
-            response_credits <= response_credits + {2'd0, rd_credit_response} - {1'b0, response_used};
+            response_credits <= response_credits + {2'd0, response_returned} - {1'b0, response_used};
     end
 
     // B1 back-pointer row with the previous pass's write forwarded, because
-    // that write reaches the macro on the edge that captures this read address
+    // that write reaches the macro on the edge that captures this read address.
+    // The compare is made in B1 from flops, well before the row arrives.
+    assign b1_forward = (pointer_set == b1_set);
     assign row = b1_forward ? ((pointer_read_data & ~pointer_mask) | (pointer_data & pointer_mask)) : pointer_read_data;
 
     llc_bank_lookup u_lookup (
@@ -467,8 +529,6 @@ module llc_bank_control (
     llc_bank_victim u_victim (
         .clk             (clk),
         .reset           (reset),
-        .issue           (~b1_valid),
-        .issue_set       (issue_set),
         .set             (b1_set),
         .allowed         (way_mask & ~fill_reserved),
         .valid           (way_valid),
@@ -641,11 +701,15 @@ module llc_bank_control (
         end
     end
 
+    // Write data selects for all 256 bits. They come from flops of the second
+    // beat's cycles and not from the B1 valid, which is late since the port
+    // register. A write miss's slot is still in b2_slot, since no pass runs
+    // between its B1 and its data write.
     assign array_from_fill = b1_install | b2_from_fill;
-    assign fill_array_index = b1_valid ? b1_buffer : b2_buffer;
-    assign fill_array_beat = ~b1_valid;
-    assign write_read_slot = b1_valid ? slot : (b2_access ? b2_slot : deferred_slot);
-    assign write_read_beat = b1_valid ? 1'b0 : (b2_access ? 1'b1 : deferred_stage[2]);
+    assign fill_array_index = b2_from_fill ? b2_buffer : b1_buffer;
+    assign fill_array_beat = b2_from_fill;
+    assign write_read_slot = (b2_access | deferred_stage[1] | deferred_stage[2]) ? b2_slot : slot;
+    assign write_read_beat = b2_access | deferred_stage[2];
 
     // B2 and B3
     always @(posedge clk) begin

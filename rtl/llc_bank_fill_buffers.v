@@ -1,5 +1,6 @@
 // Fill buffers of a bank. A read miss takes a free buffer, and its two fill
-// beats may arrive interleaved with those of other buffers. A complete buffer
+// beats may arrive interleaved with those of other buffers. Every beat is first
+// captured in a port register. A complete buffer
 // asks for an issue slot, in which its line is written to the data pair and
 // returned on rd_. A buffer marked by an invalidate returns its data without
 // installing it, and keeps its data way reserved until it is released.
@@ -64,6 +65,11 @@ module llc_bank_fill_buffers #(
     output reg  [255:0] response_data
 );
 
+    reg                     beat_valid;
+    reg  [1:0]              beat_buffer;
+    reg                     beat_last;
+    reg  [255:0]            beat_data;
+    wire                    beat_clk;
     reg                     allocating;
     reg  [1:0]              allocating_index;
     reg                     marking;
@@ -82,6 +88,24 @@ module llc_bank_fill_buffers #(
     integer                 f;
     integer                 n;
     integer                 m;
+
+    // Port register
+    always @(posedge clk) begin
+        beat_valid <= fill_valid;
+        beat_buffer <= fill_buffer;
+        beat_last <= fill_last;
+    end
+
+    llc_clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (fill_valid),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_data <= fill_data;
+    end
 
     // Lowest free buffer
     always @* begin
@@ -113,9 +137,9 @@ module llc_bank_fill_buffers #(
             marking <= mark;
             marking_index <= mark_index;
             for (n = 0; n < LINE_BUFFERS; n = n + 1) begin
-                if (fill_valid && fill_buffer == n[1:0] && !fill_last)
+                if (beat_valid && beat_buffer == n[1:0] && !beat_last)
                     low_present[n] <= 1'b1;
-                if (fill_valid && fill_buffer == n[1:0] && fill_last)
+                if (beat_valid && beat_buffer == n[1:0] && beat_last)
                     high_present[n] <= 1'b1;
                 if (marking && marking_index == n[1:0])
                     marked[n] <= 1'b1;
@@ -152,24 +176,24 @@ module llc_bank_fill_buffers #(
 
             llc_clock_gate u_low_gate (
                 .clk       (clk),
-                .enable    (fill_valid & (fill_buffer == g) & ~fill_last),
+                .enable    (beat_valid & (beat_buffer == g) & ~beat_last),
                 .scan_en   (scan_en),
                 .gated_clk (low_clk)
             );
 
             llc_clock_gate u_high_gate (
                 .clk       (clk),
-                .enable    (fill_valid & (fill_buffer == g) & fill_last),
+                .enable    (beat_valid & (beat_buffer == g) & beat_last),
                 .scan_en   (scan_en),
                 .gated_clk (high_clk)
             );
 
             always @(posedge low_clk) begin
-                low <= fill_data;
+                low <= beat_data;
             end
 
             always @(posedge high_clk) begin
-                high <= fill_data;
+                high <= beat_data;
             end
 
             assign lines[512*g +: 512] = {high, low};

@@ -37,7 +37,6 @@ module llc_bank_note_buffer (
             count <= 3'd0;
             arriving <= 2'd0;
             credits <= 3'd4;
-            credit_back <= 1'b0;
             note_valid <= 1'b0;
         end else begin
             arriving <= push_count;
@@ -45,10 +44,14 @@ module llc_bank_note_buffer (
             if (send)
                 read_pointer <= read_pointer + 2'd1;
             count <= count + {1'b0, arriving} - {2'd0, send};
-            credit_back <= note_credit;
             credits <= credits + {2'd0, credit_back} - {2'd0, send};
             note_valid <= send;
         end
+    end
+
+    // Port register of the returned credit
+    always @(posedge clk) begin
+        credit_back <= note_credit;
     end
 
     // Storage in note order. Every pass writes three free entries, and only

@@ -41,13 +41,14 @@ module llc_bank_read_port (
     assign writeback_send = ~response_load & writeback_ready & (credits != 3'd0);
 
     always @(posedge clk) begin
-        if (reset) begin
+        credit_back <= credit_writeback;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
             credits <= 3'd2;
-            credit_back <= 1'b0;
-        end else begin
-            credit_back <= credit_writeback;
+        else
             credits <= credits + {2'd0, credit_back} - {2'd0, writeback_send};
-        end
     end
 
     // Beat header

@@ -1,14 +1,10 @@
 // Data-way victim of a line allocation. An invalid allowed way is taken first,
 // else the first allowed way at or after the set's round-robin pointer. The
-// pointer is read in B0 into a register, so the round-robin choice in B1
-// depends on flops alone and a dirty victim's data address is ready early.
+// pointer is read in B1 from the set's flops, which the previous pass has
+// always updated by then, because passes are at least two cycles apart.
 module llc_bank_victim (
     input  wire       clk,
     input  wire       reset,
-
-    // B0 read of the issuing set
-    input  wire       issue,
-    input  wire [5:0] issue_set,
 
     // B1 choice
     input  wire [5:0] set,
@@ -25,10 +21,10 @@ module llc_bank_victim (
 );
 
     reg  [191:0] pointers;
-    reg  [2:0]   start;
     reg          pending;
     reg  [5:0]   pending_set;
     reg  [2:0]   pending_value;
+    wire [2:0]   start;
     wire [7:0]   from_start;
     wire [7:0]   invalid;
 
@@ -44,17 +40,8 @@ module llc_bank_victim (
         end
     endfunction
 
-    // Pointer of the issuing set, with the write of the previous pass forwarded
-    always @(posedge clk) begin
-        if (issue) begin
-            if (pending && pending_set == issue_set)
-                start <= pending_value;
-            else
-                start <= pointers[3*issue_set +: 3];
-        end
-    end
-
     // Round-robin choice
+    assign start = pointers[3*set +: 3];
     assign from_start = allowed & (8'hff << start);
     assign any_allowed = |allowed;
     assign round_robin_way = (|from_start) ? lowest(from_start) : lowest(allowed);

@@ -1,8 +1,9 @@
-// Write data queue of a bank: two line slots of two beats. Write data and
-// write commands arrive in the same order but either may come first, so the
-// side that comes first takes the lowest free slot and queues its number for
-// the other side. Waiting writes can be passed, so slots free out of order, and
-// both credits of a slot go back only once the slot is free.
+// Write data queue of a bank: two line slots of two beats. Every beat is first
+// captured in a port register. Write data and write commands arrive in the same
+// order but either may come first, so the side that comes first takes the
+// lowest free slot and queues its number for the other side. Waiting writes can
+// be passed, so slots free out of order, and both credits of a slot go back
+// only once the slot is free.
 module llc_bank_write_queue (
     input  wire         clk,
     input  wire         reset,
@@ -28,6 +29,9 @@ module llc_bank_write_queue (
     output wire         line_done
 );
 
+    reg          beat_valid;
+    reg  [255:0] beat_data;
+    wire         beat_clk;
     reg          zero_busy;
     reg  [1:0]   low_present;
     reg  [1:0]   high_present;
@@ -53,9 +57,25 @@ module llc_bank_write_queue (
     wire [1023:0] lines;
     genvar       g;
 
+    // Port register
+    always @(posedge clk) begin
+        beat_valid <= wr_valid;
+    end
+
+    llc_clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (wr_valid),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_data <= wr_data;
+    end
+
     // Credits never allow a third line, so when slot 0 is busy slot 1 is free
     assign lowest_free = zero_busy;
-    assign first_beat = wr_valid & ~data_beat;
+    assign first_beat = beat_valid & ~data_beat;
 
     // Pairing of data lines and write commands
     assign data_takes_order = (order_count != 2'd0) & ~data_ahead;
@@ -111,16 +131,16 @@ module llc_bank_write_queue (
                 low_present[data_target] <= 1'b1;
                 data_slot <= data_target;
             end
-            if (wr_valid && data_beat)
+            if (beat_valid && data_beat)
                 high_present[data_slot] <= 1'b1;
-            if (wr_valid)
+            if (beat_valid)
                 data_beat <= ~data_beat;
         end
     end
 
-    assign line_done = wr_valid & data_beat;
+    assign line_done = beat_valid & data_beat;
 
-    // Beat storage, written straight from the bank port
+    // Beat storage
     assign write_slot = data_beat ? data_slot : data_target;
 
     generate
@@ -132,24 +152,24 @@ module llc_bank_write_queue (
 
             llc_clock_gate u_low_gate (
                 .clk       (clk),
-                .enable    (wr_valid & ~data_beat & (write_slot == g)),
+                .enable    (beat_valid & ~data_beat & (write_slot == g)),
                 .scan_en   (scan_en),
                 .gated_clk (low_clk)
             );
 
             llc_clock_gate u_high_gate (
                 .clk       (clk),
-                .enable    (wr_valid & data_beat & (write_slot == g)),
+                .enable    (beat_valid & data_beat & (write_slot == g)),
                 .scan_en   (scan_en),
                 .gated_clk (high_clk)
             );
 
             always @(posedge low_clk) begin
-                low <= wr_data;
+                low <= beat_data;
             end
 
             always @(posedge high_clk) begin
-                high <= wr_data;
+                high <= beat_data;
             end
 
             assign lines[512*g +: 512] = {high, low};

@@ -1,10 +1,12 @@
 // Interface under one bank column: write data and fill taps toward the two
-// banks, and the landing queues for their rd_ beats. Response beats may bypass
-// an empty landing queue, so a hit beat reaches the return mux in the cycle it
-// leaves the bank. Responses and writeback lines of the two banks are merged
-// into one stream each, whole, under credit from the receiving unit.
+// banks, and the landing queues for their rd_ beats, which are the only storage
+// that the banks' response and writeback credits cover. Response beats may
+// bypass an empty landing queue, and the two banks' responses and writeback
+// lines are merged into one stream each, which the receiving unit pops. The
+// east column registers its response stream once before it crosses the spine.
 module llc_column_interface #(
-    parameter COLUMN = 0
+    parameter COLUMN          = 0,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -38,19 +40,21 @@ module llc_column_interface #(
 
     // Response stream toward the return mux
     output wire         response_valid,
+    output wire         response_pending,
+    output wire         response_stage_full,
     output wire         response_acknowledge,
     output wire [7:0]   response_id,
     output wire         response_last,
     output wire         response_error,
     output wire [255:0] response_data,
-    input  wire         response_credit,
+    input  wire         response_pop,
 
     // Writeback stream toward the memory side
     output wire         writeback_valid,
     output wire [1:0]   writeback_bank,
     output wire         writeback_last,
     output wire [255:0] writeback_data,
-    input  wire         writeback_credit,
+    input  wire         writeback_pop,
     output wire         writeback_empty
 );
 
@@ -107,11 +111,14 @@ module llc_column_interface #(
     wire [1:0]                   response_ready;
     wire [1:0]                   response_last_bank;
     wire [2*RESPONSE_WIDTH-1:0]  response_head;
-    wire [1:0]                   response_pop;
+    wire [1:0]                   response_bank_pop;
+    wire [1:0]                   response_bank_empty;
+    wire [1:0]                   response_arriving;
     wire [1:0]                   writeback_ready;
+    wire [1:0]                   writeback_line_ready;
     wire [1:0]                   writeback_last_bank;
     wire [2*WRITEBACK_WIDTH-1:0] writeback_head;
-    wire [1:0]                   writeback_pop;
+    wire [1:0]                   writeback_bank_pop;
     wire [1:0]                   writeback_bank_empty;
 
     genvar k;
@@ -122,28 +129,30 @@ module llc_column_interface #(
             wire [WRITEBACK_WIDTH-1:0] writeback_in = {rd_last[k], rd_data[256*k +: 256]};
             wire [RESPONSE_WIDTH-1:0]  response_out;
             wire [WRITEBACK_WIDTH-1:0] writeback_out;
-            wire                       unused_response_empty;
             wire                       unused_response_full;
-            wire                       unused_writeback_full;
 
             llc_landing_buffer #(
                 .WIDTH  (RESPONSE_WIDTH),
                 .DEPTH  (6),
                 .BYPASS (1)
             ) u_response (
-                .clk       (clk),
-                .reset     (reset),
-                .scan_en   (scan_en),
-                .in_valid  (rd_valid[k] & ~is_writeback),
+                .clk           (clk),
+                .reset         (reset),
+                .scan_en       (scan_en),
+                .in_valid  (response_arriving[k]),
                 .in_data   (response_in),
                 .out_valid (response_ready[k]),
                 .out_data  (response_out),
-                .pop       (response_pop[k]),
-                .empty     (unused_response_empty),
+                .pop       (response_bank_pop[k]),
+                .empty     (response_bank_empty[k]),
                 .full      (unused_response_full),
                 .credit    (rd_credit_response[k])
             );
 
+            assign response_arriving[k] = rd_valid[k] & ~is_writeback;
+
+            // A writeback line is offered only when both its beats have landed,
+            // so that its beats can leave back to back
             llc_landing_buffer #(
                 .WIDTH  (WRITEBACK_WIDTH),
                 .DEPTH  (2),
@@ -156,9 +165,9 @@ module llc_column_interface #(
                 .in_data   (writeback_in),
                 .out_valid (writeback_ready[k]),
                 .out_data  (writeback_out),
-                .pop       (writeback_pop[k]),
+                .pop       (writeback_bank_pop[k]),
                 .empty     (writeback_bank_empty[k]),
-                .full      (unused_writeback_full),
+                .full      (writeback_line_ready[k]),
                 .credit    (rd_credit_writeback[k])
             );
 
@@ -169,27 +178,74 @@ module llc_column_interface #(
         end
     endgenerate
 
+    // A beat is held or arriving, which is all that the return mux needs to
+    // choose its source a cycle ahead
+    assign response_pending = ~(&response_bank_empty) | (|response_arriving);
+
     // First return mux stage
+    wire                      merged_valid;
+    wire                      merged_ready;
+    wire [RESPONSE_WIDTH-1:0] merged_data;
     wire [RESPONSE_WIDTH-1:0] response_out;
+    wire                      unused_merged_from_b;
 
     llc_stream_merge #(
-        .WIDTH   (RESPONSE_WIDTH),
-        .CREDITS (2)
+        .WIDTH (RESPONSE_WIDTH)
     ) u_response_merge (
-        .clk        (clk),
-        .reset      (reset),
-        .a_valid    (response_ready[0]),
-        .a_last     (response_last_bank[0]),
-        .a_data     (response_head[0 +: RESPONSE_WIDTH]),
-        .a_pop      (response_pop[0]),
-        .b_valid    (response_ready[1]),
-        .b_last     (response_last_bank[1]),
-        .b_data     (response_head[RESPONSE_WIDTH +: RESPONSE_WIDTH]),
-        .b_pop      (response_pop[1]),
-        .out_valid  (response_valid),
-        .out_data   (response_out),
-        .credit     (response_credit)
+        .clk       (clk),
+        .reset     (reset),
+        .a_valid   (response_ready[0]),
+        .a_start   (response_ready[0]),
+        .a_last    (response_last_bank[0]),
+        .a_data    (response_head[0 +: RESPONSE_WIDTH]),
+        .a_pop     (response_bank_pop[0]),
+        .b_valid   (response_ready[1]),
+        .b_start   (response_ready[1]),
+        .b_last    (response_last_bank[1]),
+        .b_data    (response_head[RESPONSE_WIDTH +: RESPONSE_WIDTH]),
+        .b_pop     (response_bank_pop[1]),
+        .out_valid  (merged_valid),
+        .out_ready  (merged_ready),
+        .out_from_b (unused_merged_from_b),
+        .out_data   (merged_data)
     );
+
+    generate
+        if (OUTPUT_REGISTER != 0) begin : stage
+            // Output queue of two beats, so that the spine wires start at a
+            // flop. It takes a beat only while it has room before the pop, so
+            // the pop that comes back across the spine reaches only its pointers.
+            wire unused_empty;
+            wire unused_credit;
+
+            wire entering = merged_valid & ~response_stage_full;
+
+            assign merged_ready = ~response_stage_full;
+
+            llc_landing_buffer #(
+                .WIDTH  (RESPONSE_WIDTH),
+                .DEPTH  (2),
+                .BYPASS (0)
+            ) u_output (
+                .clk       (clk),
+                .reset     (reset),
+                .scan_en   (scan_en),
+                .in_valid  (entering),
+                .in_data   (merged_data),
+                .out_valid (response_valid),
+                .out_data  (response_out),
+                .pop       (response_pop),
+                .empty     (unused_empty),
+                .full      (response_stage_full),
+                .credit    (unused_credit)
+            );
+        end else begin : direct
+            assign merged_ready = response_pop;
+            assign response_stage_full = 1'b0;
+            assign response_valid = merged_valid;
+            assign response_out = merged_data;
+        end
+    endgenerate
 
     assign response_acknowledge = response_out[266];
     assign response_id = response_out[265:258];
@@ -199,28 +255,30 @@ module llc_column_interface #(
 
     // First writeback mux stage
     wire [WRITEBACK_WIDTH-1:0] writeback_out;
+    wire                       writeback_from_b;
 
     llc_stream_merge #(
-        .WIDTH   (WRITEBACK_WIDTH),
-        .CREDITS (2)
+        .WIDTH (WRITEBACK_WIDTH)
     ) u_writeback_merge (
-        .clk        (clk),
-        .reset      (reset),
-        .a_valid    (writeback_ready[0]),
-        .a_last     (writeback_last_bank[0]),
-        .a_data     (writeback_head[0 +: WRITEBACK_WIDTH]),
-        .a_pop      (writeback_pop[0]),
-        .b_valid    (writeback_ready[1]),
-        .b_last     (writeback_last_bank[1]),
-        .b_data     (writeback_head[WRITEBACK_WIDTH +: WRITEBACK_WIDTH]),
-        .b_pop      (writeback_pop[1]),
+        .clk       (clk),
+        .reset     (reset),
+        .a_valid   (writeback_ready[0]),
+        .a_start   (writeback_line_ready[0]),
+        .a_last    (writeback_last_bank[0]),
+        .a_data    (writeback_head[0 +: WRITEBACK_WIDTH]),
+        .a_pop     (writeback_bank_pop[0]),
+        .b_valid   (writeback_ready[1]),
+        .b_start   (writeback_line_ready[1]),
+        .b_last    (writeback_last_bank[1]),
+        .b_data    (writeback_head[WRITEBACK_WIDTH +: WRITEBACK_WIDTH]),
+        .b_pop     (writeback_bank_pop[1]),
         .out_valid  (writeback_valid),
-        .out_data   (writeback_out),
-        .credit     (writeback_credit)
+        .out_ready  (writeback_pop),
+        .out_from_b (writeback_from_b),
+        .out_data   (writeback_out)
     );
 
-    // The pop of bank b marks its beat whenever the stream is valid
-    assign writeback_bank = {COLUMN[0], writeback_pop[1]};
+    assign writeback_bank = {COLUMN[0], writeback_from_b};
     assign writeback_last = writeback_out[256];
     assign writeback_data = writeback_out[255:0];
     assign writeback_empty = &writeback_bank_empty;

@@ -55,7 +55,8 @@ module llc_control #(
     input  wire         writeback_idle
 );
 
-    wire         issue_valid;
+    wire         issue_valid_next;
+    wire [7:0]   issue_set;
     wire [1:0]   issue_op;
     wire [41:0]  issue_line;
     wire [7:0]   issue_id;
@@ -71,10 +72,12 @@ module llc_control #(
     wire [3:0]   bank_credit_free;
     wire         ack_free;
     wire         flush_busy;
+    wire         flush_busy_next;
 
     wire [3:0]   note_head_valid;
+    wire [3:0]   note_head_valid_next;
+    wire [31:0]  note_head_address;
     wire [7:0]   note_head_kind;
-    wire [23:0]  note_head_set;
     wire [19:0]  note_head_owner;
     wire [3:0]   note_head_dirty;
     wire [3:0]   note_head_first;
@@ -82,7 +85,7 @@ module llc_control #(
     wire [167:0] note_head_line;
     wire [3:0]   note_pop;
 
-    wire         walk_valid;
+    wire         walk_valid_next;
     wire [7:0]   walk_set;
     wire         walk_taken;
     wire         walk_finished;
@@ -122,7 +125,8 @@ module llc_control #(
         .wr_valid             (wr_valid),
         .wr_data              (wr_data),
         .wr_credit            (wr_credit),
-        .issue_valid          (issue_valid),
+        .issue_valid_next     (issue_valid_next),
+        .issue_set            (issue_set),
         .issue_op             (issue_op),
         .issue_line           (issue_line),
         .issue_id             (issue_id),
@@ -138,34 +142,36 @@ module llc_control #(
         .bank_credit_free     (bank_credit_free),
         .slot_free            (slot_free_one),
         .ack_free             (ack_free),
-        .flush_busy           (flush_busy)
+        .flush_busy           (flush_busy),
+        .flush_busy_next      (flush_busy_next)
     );
 
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : note_bank
             llc_note_queue u_note_queue (
-                .clk         (clk),
-                .reset       (reset),
-                .scan_en     (scan_en),
-                .note_valid  (note_valid[b]),
-                .note_kind   (note_kind[2*b +: 2]),
-                .note_set    (note_set[6*b +: 6]),
-                .note_owner  (note_owner[5*b +: 5]),
-                .note_dirty  (note_dirty[b]),
-                .note_first  (note_first[b]),
-                .note_buffer (note_buffer[2*b +: 2]),
-                .note_line   (note_line[42*b +: 42]),
-                .note_credit (note_credit[b]),
-                .head_valid  (note_head_valid[b]),
-                .head_kind   (note_head_kind[2*b +: 2]),
-                .head_set    (note_head_set[6*b +: 6]),
-                .head_owner  (note_head_owner[5*b +: 5]),
-                .head_dirty  (note_head_dirty[b]),
-                .head_first  (note_head_first[b]),
-                .head_buffer (note_head_buffer[2*b +: 2]),
-                .head_line   (note_head_line[42*b +: 42]),
-                .pop         (note_pop[b])
+                .clk             (clk),
+                .reset           (reset),
+                .scan_en         (scan_en),
+                .note_valid      (note_valid[b]),
+                .note_kind       (note_kind[2*b +: 2]),
+                .note_set        (note_set[6*b +: 6]),
+                .note_owner      (note_owner[5*b +: 5]),
+                .note_dirty      (note_dirty[b]),
+                .note_first      (note_first[b]),
+                .note_buffer     (note_buffer[2*b +: 2]),
+                .note_line       (note_line[42*b +: 42]),
+                .note_credit     (note_credit[b]),
+                .head_valid      (note_head_valid[b]),
+                .head_valid_next (note_head_valid_next[b]),
+                .head_address    (note_head_address[8*b +: 8]),
+                .head_kind       (note_head_kind[2*b +: 2]),
+                .head_owner      (note_head_owner[5*b +: 5]),
+                .head_dirty      (note_head_dirty[b]),
+                .head_first      (note_head_first[b]),
+                .head_buffer     (note_head_buffer[2*b +: 2]),
+                .head_line       (note_head_line[42*b +: 42]),
+                .pop             (note_pop[b])
             );
         end
     endgenerate
@@ -176,7 +182,8 @@ module llc_control #(
         .sweep_active         (sweep_active),
         .sweep_index          (sweep_index),
         .scan_en              (scan_en),
-        .issue_valid          (issue_valid),
+        .issue_valid_next     (issue_valid_next),
+        .issue_set            (issue_set),
         .issue_op             (issue_op),
         .issue_line           (issue_line),
         .issue_id             (issue_id),
@@ -192,16 +199,18 @@ module llc_control #(
         .bank_credit_free     (bank_credit_free),
         .ack_free             (ack_free),
         .flush_busy           (flush_busy),
+        .flush_busy_next      (flush_busy_next),
         .note_head_valid      (note_head_valid),
+        .note_head_valid_next (note_head_valid_next),
+        .note_head_address    (note_head_address),
         .note_head_kind       (note_head_kind),
-        .note_head_set        (note_head_set),
         .note_head_owner      (note_head_owner),
         .note_head_dirty      (note_head_dirty),
         .note_head_first      (note_head_first),
         .note_head_buffer     (note_head_buffer),
         .note_head_line       (note_head_line),
         .note_pop             (note_pop),
-        .walk_valid           (walk_valid),
+        .walk_valid_next      (walk_valid_next),
         .walk_set             (walk_set),
         .walk_taken           (walk_taken),
         .walk_finished        (walk_finished),
@@ -265,7 +274,7 @@ module llc_control #(
         .lookup_tag       (lookup_tag),
         .lookup_discard   (lookup_discard),
         .flush_start      (flush_start),
-        .walk_valid       (walk_valid),
+        .walk_valid_next  (walk_valid_next),
         .walk_set         (walk_set),
         .walk_taken       (walk_taken),
         .walk_finished    (walk_finished),

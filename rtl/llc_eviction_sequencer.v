@@ -27,7 +27,7 @@ module llc_eviction_sequencer #(
     output wire        lookup_discard,
 
     input  wire        flush_start,
-    output wire        walk_valid,
+    output wire        walk_valid_next,
     output wire [7:0]  walk_set,
     input  wire        walk_taken,
     input  wire        walk_finished,
@@ -58,6 +58,9 @@ module llc_eviction_sequencer #(
     reg  [2:0]                quiet;
 
     wire [3:0]                answer_bank;
+    wire                      flush_active_next;
+    wire                      walk_done_next;
+    wire                      walk_busy_next;
     wire                      answer;
 
     assign answer_bank = 4'b0001 << lookup_bank;
@@ -136,8 +139,11 @@ module llc_eviction_sequencer #(
     end
 
     // Flush walk, one tag set in flight at a time
-    assign walk_valid = flush_active & ~walk_done & ~walk_busy;
     assign walk_set = walk_position;
+    assign flush_active_next = flush_start | (flush_active & ~flush_done);
+    assign walk_done_next = ~flush_start & (walk_done | (walk_finished & walk_advance & (walk_position == 8'd255)));
+    assign walk_busy_next = walk_taken | (walk_busy & ~walk_finished);
+    assign walk_valid_next = flush_active_next & ~walk_done_next & ~walk_busy_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -146,24 +152,13 @@ module llc_eviction_sequencer #(
             walk_done <= 1'b0;
             walk_busy <= 1'b0;
         end else begin
-            if (flush_start) begin
-                flush_active <= 1'b1;
+            flush_active <= flush_active_next;
+            walk_done <= walk_done_next;
+            walk_busy <= walk_busy_next;
+            if (flush_start)
                 walk_position <= 8'd0;
-                walk_done <= 1'b0;
-            end else if (flush_done) begin
-                flush_active <= 1'b0;
-            end
-
-            if (walk_taken)
-                walk_busy <= 1'b1;
-            else if (walk_finished)
-                walk_busy <= 1'b0;
-
-            if (walk_finished & walk_advance) begin
+            else if (walk_finished & walk_advance)
                 walk_position <= walk_position + 8'd1;
-                if (walk_position == 8'd255)
-                    walk_done <= 1'b1;
-            end
         end
     end
 

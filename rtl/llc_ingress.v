@@ -20,7 +20,8 @@ module llc_ingress (
     output reg  [255:0] wr_data,
     input  wire [3:0]   wr_credit,
 
-    output wire         issue_valid,
+    output wire         issue_valid_next,
+    output reg  [7:0]   issue_set,
     output wire [1:0]   issue_op,
     output wire [41:0]  issue_line,
     output wire [7:0]   issue_id,
@@ -37,7 +38,8 @@ module llc_ingress (
     input  wire [3:0]   bank_credit_free,
     input  wire         slot_free,
     input  wire         ack_free,
-    input  wire         flush_busy
+    input  wire         flush_busy,
+    input  wire         flush_busy_next
 );
 
     localparam [1:0] OP_WRITE = 2'd1;
@@ -75,6 +77,13 @@ module llc_ingress (
     wire         head_is_flush;
     wire         issue_is_flush;
     wire         resource_back;
+    wire [3:0]   tail_next;
+    wire [3:0]   issue_next;
+    wire         parked_next;
+    wire         flush_issued_next;
+    wire [62:0]  issue_next_entry;
+    wire [3:0]   beat_credit_empty;
+    wire [3:0]   idle_credit_empty;
 
     assign accept = req_valid & req_ready;
     assign header_accept = accept & req_last;
@@ -87,7 +96,9 @@ module llc_ingress (
     generate
         for (g = 0; g < 4; g = g + 1) begin : write_credit_bank
             assign write_credit_next[3*g +: 3] = write_credit[3*g +: 3] - {2'd0, write_beat & write_bank[g]} + {2'd0, wr_credit[g]};
-            assign write_credit_empty[g] = write_credit_next[3*g +: 3] == 3'd0;
+            assign beat_credit_empty[g] = (write_credit[3*g +: 3] + {2'd0, wr_credit[g]}) == 3'd1;
+            assign idle_credit_empty[g] = (write_credit[3*g +: 3] + {2'd0, wr_credit[g]}) == 3'd0;
+            assign write_credit_empty[g] = (write_beat & write_bank[g]) ? beat_credit_empty[g] : idle_credit_empty[g];
 
             always @(posedge clk) begin
                 if (reset)
@@ -98,11 +109,13 @@ module llc_ingress (
         end
     endgenerate
 
+    // The request port has only about half the cycle, so its inputs select between results
+    // that the queue state has ready.
     always @(posedge clk) begin
         if (reset)
             ready <= 1'b0;
         else
-            ready <= (occupancy + {3'd0, header_accept} < 4'd8) & ~(|write_credit_empty);
+            ready <= (header_accept ? (occupancy < 4'd7) : (occupancy < 4'd8)) & ~(|write_credit_empty);
     end
 
     assign req_ready = ready & port_open;
@@ -157,7 +170,13 @@ module llc_ingress (
 
     // Issue, replay and parking
     assign resource_back = ((parked_banks & ~bank_credit_free) == 4'd0) & (slot_free | ~parked_slot) & (ack_free | ~parked_ack);
-    assign issue_valid = (issue != tail) & ~parked & ~flush_issued & ~flush_busy;
+
+    // Requests behind a flush are not issued until it has been acknowledged
+    assign tail_next = header_accept ? tail + 4'd1 : tail;
+    assign issue_next = cancel ? head : issue_taken ? issue + 4'd1 : issue;
+    assign parked_next = cancel | (parked & ~resource_back);
+    assign flush_issued_next = (cancel | (commit & head_is_flush)) ? 1'b0 : (issue_taken & issue_is_flush) | flush_issued;
+    assign issue_valid_next = (issue_next != tail_next) & ~parked_next & ~flush_issued_next & ~flush_busy_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -170,31 +189,29 @@ module llc_ingress (
             parked_ack <= 1'b0;
             flush_issued <= 1'b0;
         end else begin
-            if (header_accept)
-                tail <= tail + 4'd1;
+            tail <= tail_next;
+            issue <= issue_next;
+            parked <= parked_next;
+            flush_issued <= flush_issued_next;
             if (commit)
                 head <= head + 4'd1;
 
-            if (cancel)
-                issue <= head;
-            else if (issue_taken)
-                issue <= issue + 4'd1;
-
             if (cancel) begin
-                parked <= 1'b1;
                 parked_banks <= park_banks;
                 parked_slot <= park_slot;
                 parked_ack <= park_ack;
-            end else if (parked & resource_back) begin
-                parked <= 1'b0;
             end
-
-            // Requests behind a flush are not issued until it has been acknowledged
-            if (cancel | (commit & head_is_flush))
-                flush_issued <= 1'b0;
-            else if (issue_taken & issue_is_flush)
-                flush_issued <= 1'b1;
         end
+    end
+
+    // Tag set of the next issue, for the tag macro address in T0
+    assign issue_next_entry = headers[issue_next[2:0]];
+
+    always @(posedge clk) begin
+        if (header_accept & (tail == issue_next))
+            issue_set <= req_addr[15:8];
+        else
+            issue_set <= issue_next_entry[28:21];
     end
 
 endmodule

@@ -1,8 +1,9 @@
 // Landing queue for beats that arrive under credit, with an optional bypass.
 // A beat that arrives is always written into the entry at the write pointer,
-// and the pointer moves only when the beat is kept, so the entry clock gates do
-// not wait for the pop decision. Every beat that leaves, stored or bypassed,
-// returns one credit pulse in the next cycle.
+// and the write pointer always moves. A beat that bypasses moves the read
+// pointer past it in the same cycle, so neither the entry clock gates nor the
+// write pointer wait for the pop decision. Every beat that leaves, stored or
+// bypassed, returns one credit pulse in the next cycle.
 module llc_landing_buffer #(
     parameter WIDTH  = 256,
     parameter DEPTH  = 4,
@@ -70,10 +71,6 @@ module llc_landing_buffer #(
         end
     endgenerate
 
-    wire bypassed = (BYPASS != 0) & empty & pop;
-    wire keep = in_valid & ~bypassed;
-    wire take = pop & ~empty;
-
     // Pointers and fill level
     always @(posedge clk) begin
         if (reset) begin
@@ -82,13 +79,13 @@ module llc_landing_buffer #(
             level <= {DEPTH{1'b0}};
             credit <= 1'b0;
         end else begin
-            if (keep)
+            if (in_valid)
                 write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
-            if (take)
+            if (pop)
                 read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
-            if (keep & ~take)
+            if (in_valid & ~pop)
                 level <= {level[DEPTH-2:0], 1'b1};
-            else if (take & ~keep)
+            else if (pop & ~in_valid)
                 level <= {1'b0, level[DEPTH-1:1]};
             credit <= pop & out_valid;
         end

@@ -1,10 +1,10 @@
 // Memory side at the east edge: miss requests, writeback lines and fills.
 // Misses wait in one queue per bank until every writeback that bank announced
-// before them has left, which keeps the memory order rule. Writeback lines land
-// from the two columns and are joined in order with the addresses that the
-// control announced for their bank, then leave whole on mem_wb_*, or are
-// dropped when the address was marked for discard. Fills are registered at the
-// port and broadcast to both columns, which route them by id.
+// before them has left, which keeps the memory order rule. Writeback lines are
+// popped from the two columns' landing queues, joined in order with the
+// addresses that the control announced for their bank, and leave whole on
+// mem_wb_*, or are dropped when the address was marked for discard. Fills are
+// registered at the port and broadcast to both columns, which route them by id.
 module llc_memory_side (
     input  wire         clk,
     input  wire         reset,
@@ -26,13 +26,13 @@ module llc_memory_side (
     input  wire [1:0]   west_bank,
     input  wire         west_last,
     input  wire [255:0] west_data,
-    output wire         west_credit,
+    output wire         west_pop,
     input  wire         west_column_empty,
     input  wire         east_valid,
     input  wire [1:0]   east_bank,
     input  wire         east_last,
     input  wire [255:0] east_data,
-    output wire         east_credit,
+    output wire         east_pop,
     input  wire         east_column_empty,
 
     // Fill bus to the columns
@@ -57,8 +57,6 @@ module llc_memory_side (
     output reg  [255:0] mem_wb_data,
     output reg          mem_wb_last
 );
-
-    localparam LINE_WIDTH = 259;
 
     // Fill register
     wire fill_accept = mem_fill_valid & port_open;
@@ -104,9 +102,12 @@ module llc_memory_side (
             wire unused_full;
             wire unused_credit;
 
+            // A bank's announced lines sit in its writeback buffers (at most 3)
+            // or in its column landing queue (parts of at most 2 lines), and
+            // the address leaves with the line's last beat, so 6 entries hold them
             llc_landing_buffer #(
                 .WIDTH  (43),
-                .DEPTH  (8),
+                .DEPTH  (6),
                 .BYPASS (0)
             ) u_address (
                 .clk       (clk),
@@ -135,81 +136,37 @@ module llc_memory_side (
         end
     endgenerate
 
-    // Column landing
-    wire                  west_ready;
-    wire [LINE_WIDTH-1:0] west_head;
-    wire                  west_pop;
-    wire                  west_empty;
-    wire                  west_full;
-    wire                  east_ready;
-    wire [LINE_WIDTH-1:0] east_head;
-    wire                  east_pop;
-    wire                  east_empty;
-    wire                  east_full;
+    // Join of lines with their addresses. The column of the next cycle is
+    // chosen a cycle ahead into from_east, so the wide data mux sees only flops
+    // on its select. A column offers a line only when both its beats have
+    // landed, and the join stays with that column until the line's last beat.
+    localparam COPIES = 5;
 
-    llc_landing_buffer #(
-        .WIDTH  (LINE_WIDTH),
-        .DEPTH  (2),
-        .BYPASS (0)
-    ) u_west (
-        .clk       (clk),
-        .reset     (reset),
-        .scan_en   (scan_en),
-        .in_valid  (west_valid),
-        .in_data   ({west_bank, west_last, west_data}),
-        .out_valid (west_ready),
-        .out_data  (west_head),
-        .pop       (west_pop),
-        .empty     (west_empty),
-        .full      (west_full),
-        .credit    (west_credit)
-    );
+    reg  [COPIES-1:0] from_east;
+    reg               locked;
+    reg               skid_full;
+    wire              wb_space = ~skid_full;
 
-    llc_landing_buffer #(
-        .WIDTH  (LINE_WIDTH),
-        .DEPTH  (2),
-        .BYPASS (0)
-    ) u_east (
-        .clk       (clk),
-        .reset     (reset),
-        .scan_en   (scan_en),
-        .in_valid  (east_valid),
-        .in_data   ({east_bank, east_last, east_data}),
-        .out_valid (east_ready),
-        .out_data  (east_head),
-        .pop       (east_pop),
-        .empty     (east_empty),
-        .full      (east_full),
-        .credit    (east_credit)
-    );
+    wire       west_discard = address_head[43*west_bank + 42];
+    wire       east_discard = address_head[43*east_bank + 42];
+    wire       west_can_move = west_valid & (locked | address_valid[west_bank]) & (west_discard | wb_space);
+    wire       east_can_move = east_valid & (locked | address_valid[east_bank]) & (east_discard | wb_space);
 
-    // Join of lines with their addresses
-    reg  locked;
-    reg  locked_east;
-    reg  prefer_east;
-    reg  skid_full;
-    wire wb_space = ~skid_full;
+    wire pick_west = ~from_east[0] & west_can_move;
+    wire pick_east = from_east[0] & east_can_move;
 
-    wire [1:0] west_line_bank = west_head[258:257];
-    wire [1:0] east_line_bank = east_head[258:257];
-    wire       west_discard = address_head[43*west_line_bank + 42];
-    wire       east_discard = address_head[43*east_line_bank + 42];
-    wire       west_can_move = west_discard | wb_space;
-    wire       east_can_move = east_discard | wb_space;
-
-    // A line starts only when both beats have landed, so its beats leave back to back
-    wire west_start = west_full & address_valid[west_line_bank] & west_can_move;
-    wire east_start = east_full & address_valid[east_line_bank] & east_can_move;
-
-    wire pick_west = locked ? ~locked_east & west_ready & west_can_move : west_start & (~east_start | ~prefer_east);
-    wire pick_east = locked ? locked_east & east_ready & east_can_move : east_start & (~west_start | prefer_east);
-
-    wire [1:0]   line_bank = pick_east ? east_line_bank : west_line_bank;
-    wire         line_last = pick_east ? east_head[256] : west_head[256];
-    wire [255:0] line_data = pick_east ? east_head[255:0] : west_head[255:0];
+    wire [1:0]   line_bank = from_east[0] ? east_bank : west_bank;
+    wire         line_last = from_east[0] ? east_last : west_last;
     wire [42:0]  line_address = address_head[43*line_bank +: 43];
     wire         line_moves = pick_west | pick_east;
     wire         line_sent = line_moves & ~line_address[42];
+    reg  [255:0] line_data;
+    integer q;
+
+    always @(*) begin
+        for (q = 0; q < 4; q = q + 1)
+            line_data[64*q +: 64] = from_east[q+1] ? east_data[64*q +: 64] : west_data[64*q +: 64];
+    end
 
     assign west_pop = pick_west;
     assign east_pop = pick_east;
@@ -220,22 +177,34 @@ module llc_memory_side (
         end
     endgenerate
 
+    // The turn passes to the other column after each line, and also while the
+    // column in turn offers nothing
+    wire locked_next = line_moves ? ~line_last : locked;
+    wire turn_idle = ~locked & (from_east[0] ? ~east_valid : ~west_valid);
+    wire swap = (line_moves & line_last) | turn_idle;
+
     always @(posedge clk) begin
         if (reset) begin
             locked <= 1'b0;
-            locked_east <= 1'b0;
-            prefer_east <= 1'b0;
             writeback_done <= 4'd0;
         end else begin
-            if (line_moves) begin
-                locked <= ~line_last;
-                locked_east <= pick_east;
-                if (line_last)
-                    prefer_east <= ~pick_east;
-            end
+            locked <= locked_next;
             writeback_done <= address_pop;
         end
     end
+
+    genvar c;
+    generate
+        for (c = 0; c < COPIES; c = c + 1) begin : copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    from_east[c] <= 1'b0;
+                else if (swap)
+                    from_east[c] <= ~from_east[c];
+            end
+        end
+    endgenerate
 
     // Writeback port register with a skid entry. The join waits only for a free
     // skid entry, which keeps mem_wb_ready out of the join and the queues.
@@ -284,11 +253,32 @@ module llc_memory_side (
         skid_bank <= line_bank;
     end
 
+    // Copies of skid_full select a quarter of the data each
+    reg [3:0] skid_select;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : skid_copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    skid_select[c] <= 1'b0;
+                else if (wb_load)
+                    skid_select[c] <= 1'b0;
+                else if (line_sent)
+                    skid_select[c] <= 1'b1;
+            end
+        end
+    endgenerate
+
     always @(posedge wb_clk) begin
         mem_wb_addr <= skid_full ? skid_address : line_address[41:0];
-        mem_wb_data <= skid_full ? skid_data : line_data;
         mem_wb_last <= skid_full ? skid_last : line_last;
         wb_bank <= skid_full ? skid_bank : line_bank;
+    end
+
+    always @(posedge wb_clk) begin
+        for (q = 0; q < 4; q = q + 1)
+            mem_wb_data[64*q +: 64] <= skid_select[q] ? skid_data[64*q +: 64] : line_data[64*q +: 64];
     end
 
     // Miss queues
@@ -366,7 +356,7 @@ module llc_memory_side (
         if (reset)
             writeback_idle <= 1'b1;
         else
-            writeback_idle <= ~writeback_valid & ~(|address_valid) & west_empty & east_empty & ~wb_full & ~skid_full & west_column_empty & east_column_empty;
+            writeback_idle <= ~writeback_valid & ~(|address_valid) & ~wb_full & ~skid_full & west_column_empty & east_column_empty;
     end
 
 endmodule

@@ -1,8 +1,10 @@
 // Final return mux at the west edge and the rsp_ register.
-// Each column stream lands in a two-beat queue that a beat may bypass, so the
-// columns send under credit and never wait for this choice. A response that
-// has sent its first beat keeps the output until its last beat, and the
-// sources otherwise take turns: west, east, then configuration.
+// The west column's stream arrives straight from its landing queues and the
+// east column's from its two-beat output queue, and the mux pops each of them
+// when it loads a beat. The source of the next cycle is chosen a cycle ahead into
+// select registers, so the wide data mux sees only flops on its select, and a
+// response keeps the output until its last beat. Otherwise the sources take
+// turns, west, east, then configuration.
 module llc_return_mux (
     input  wire         clk,
     input  wire         reset,
@@ -11,21 +13,24 @@ module llc_return_mux (
 
     // West column
     input  wire         west_valid,
+    input  wire         west_pending,
     input  wire         west_acknowledge,
     input  wire [7:0]   west_id,
     input  wire         west_last,
     input  wire         west_error,
     input  wire [255:0] west_data,
-    output wire         west_credit,
+    output wire         west_pop,
 
     // East column
     input  wire         east_valid,
+    input  wire         east_pending,
+    input  wire         east_stage_full,
     input  wire         east_acknowledge,
     input  wire [7:0]   east_id,
     input  wire         east_last,
     input  wire         east_error,
     input  wire [255:0] east_data,
-    output wire         east_credit,
+    output wire         east_pop,
 
     // Configuration acknowledgements
     input  wire         config_valid,
@@ -43,55 +48,13 @@ module llc_return_mux (
     output reg          rsp_error
 );
 
-    localparam WIDTH = 267;
+    // Copy 0 of each select drives the control and header bits, copies 1 to 4
+    // one quarter of the data each
+    localparam COPIES = 5;
 
-    // Column landing
-    wire             west_ready;
-    wire [WIDTH-1:0] west_head;
-    wire             west_pop;
-    wire             unused_west_empty;
-    wire             unused_west_full;
-    wire             east_ready;
-    wire [WIDTH-1:0] east_head;
-    wire             east_pop;
-    wire             unused_east_empty;
-    wire             unused_east_full;
-
-    llc_landing_buffer #(
-        .WIDTH  (WIDTH),
-        .DEPTH  (2),
-        .BYPASS (1)
-    ) u_west (
-        .clk       (clk),
-        .reset     (reset),
-        .scan_en   (scan_en),
-        .in_valid  (west_valid),
-        .in_data   ({west_acknowledge, west_id, west_error, west_last, west_data}),
-        .out_valid (west_ready),
-        .out_data  (west_head),
-        .pop       (west_pop),
-        .empty     (unused_west_empty),
-        .full      (unused_west_full),
-        .credit    (west_credit)
-    );
-
-    llc_landing_buffer #(
-        .WIDTH  (WIDTH),
-        .DEPTH  (2),
-        .BYPASS (1)
-    ) u_east (
-        .clk       (clk),
-        .reset     (reset),
-        .scan_en   (scan_en),
-        .in_valid  (east_valid),
-        .in_data   ({east_acknowledge, east_id, east_error, east_last, east_data}),
-        .out_valid (east_ready),
-        .out_data  (east_head),
-        .pop       (east_pop),
-        .empty     (unused_east_empty),
-        .full      (unused_east_full),
-        .credit    (east_credit)
-    );
+    reg  [COPIES-1:0] select_west;
+    reg  [COPIES-1:0] select_east;
+    reg               select_config;
 
     // Configuration acknowledgement register
     reg       config_full;
@@ -100,54 +63,80 @@ module llc_return_mux (
 
     assign config_ready = ~config_full;
 
-    // Source choice
-    reg  locked;
-    reg  locked_east;
-    reg  [2:0] last_source;
-
-    wire turn_west = last_source[2] | (last_source[1] & ~config_full) | (last_source[0] & ~east_ready & ~config_full);
-    wire turn_east = last_source[0] | (last_source[2] & ~west_ready) | (last_source[1] & ~config_full & ~west_ready);
-    wire turn_config = last_source[1] | (last_source[0] & ~east_ready) | (last_source[2] & ~west_ready & ~east_ready);
-
-    wire pick_west = locked ? ~locked_east & west_ready : west_ready & turn_west;
-    wire pick_east = locked ? locked_east & east_ready : east_ready & turn_east;
-    wire pick_config = ~locked & config_full & turn_config;
-
-    // Response register
+    // Beat taken this cycle
     reg  rsp_full;
     wire rsp_load = ~rsp_full | (port_open & rsp_ready);
-    wire take = rsp_load & (pick_west | pick_east | pick_config);
-    wire west_last_beat = west_head[256];
-    wire east_last_beat = east_head[256];
-    wire taken_last = (pick_west & west_last_beat) | (pick_east & east_last_beat) | pick_config;
+    wire take_west = rsp_load & select_west[0] & west_valid;
+    wire take_east = rsp_load & select_east[0] & east_valid;
+    wire take_config = rsp_load & select_config & config_full;
+    wire take = take_west | take_east | take_config;
+    wire taken_last = (take_west & west_last) | (take_east & east_last) | take_config;
 
-    assign west_pop = rsp_load & pick_west;
-    assign east_pop = rsp_load & pick_east;
+    assign west_pop = take_west;
+    assign east_pop = take_east;
     assign rsp_valid = rsp_full & port_open;
+
+    // Sources of the next cycle. A column counts as waiting when its landing
+    // queues hold a beat or one arrives, which is known early in the cycle.
+    // For west this can only be wrong while west is taken, and east then
+    // comes first. For east it can cost an idle cycle while a response waits
+    // for its second beat, never a beat.
+    reg        locked;
+    reg  [2:0] last_source;
+
+    wire       locked_next = take ? ~taken_last : locked;
+    wire [2:0] last_next = take ? {take_config, take_east, take_west} : last_source;
+    wire       west_next = west_pending;
+    wire       east_next = east_pending | east_stage_full | (east_valid & ~east_pop);
+    wire       config_next = (config_full & ~take_config) | (~config_full & config_valid);
+
+    wire choose_east = east_next & (last_next[0] | (last_next[1] & ~config_next & ~west_next) | (last_next[2] & ~west_next));
+    wire choose_config = config_next & (last_next[1] | (last_next[0] & ~east_next) | (last_next[2] & ~west_next & ~east_next));
+
+    // West is chosen when no source is known to wait, so that a beat which
+    // bypasses the west landing queues goes out in the cycle it arrives
+    wire choose_west = ~choose_east & ~choose_config;
 
     always @(posedge clk) begin
         if (reset) begin
             config_full <= 1'b0;
             locked <= 1'b0;
-            locked_east <= 1'b0;
             last_source <= 3'b100;
             rsp_full <= 1'b0;
+            select_config <= 1'b0;
         end else begin
-            if (config_valid & ~config_full)
-                config_full <= 1'b1;
-            else if (rsp_load & pick_config)
-                config_full <= 1'b0;
-
-            if (take) begin
-                locked <= ~taken_last;
-                locked_east <= pick_east;
-                last_source <= {pick_config, pick_east, pick_west};
-            end
-
+            config_full <= config_next;
+            locked <= locked_next;
+            last_source <= last_next;
             if (rsp_load)
-                rsp_full <= pick_west | pick_east | pick_config;
+                rsp_full <= take;
+            if (!locked_next)
+                select_config <= choose_config;
         end
     end
+
+    // Select copies are kept apart by hand, so that no select net drives more
+    // than about 64 data bits
+    genvar c;
+    generate
+        for (c = 0; c < COPIES; c = c + 1) begin : copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    select_west[c] <= 1'b1;
+                else if (!locked_next)
+                    select_west[c] <= choose_west;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    select_east[c] <= 1'b0;
+                else if (!locked_next)
+                    select_east[c] <= choose_east;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (config_valid & ~config_full) begin
@@ -156,13 +145,21 @@ module llc_return_mux (
         end
     end
 
-    // Only read data carries a data beat, so other kinds load zero
-    wire         west_read = pick_west & ~west_head[266];
-    wire         east_read = pick_east & ~east_head[266];
-    wire [255:0] next_data = ({256{west_read}} & west_head[255:0]) | ({256{east_read}} & east_head[255:0]);
-    wire [1:0]   next_kind = pick_config ? 2'd2 : {1'b0, (pick_west & west_head[266]) | (pick_east & east_head[266])};
-    wire [7:0]   next_id = ({8{pick_west}} & west_head[265:258]) | ({8{pick_east}} & east_head[265:258]) | ({8{pick_config}} & config_held_id);
-    wire         next_error = (pick_west & west_head[257]) | (pick_east & east_head[257]) | (pick_config & config_held_error);
+    // Response register. The banks send zero data with a write
+    // acknowledgement, and a configuration acknowledgement selects neither
+    // column, so every kind but read data loads zero.
+    reg [255:0] next_data;
+    integer q;
+
+    always @(*) begin
+        for (q = 0; q < 4; q = q + 1)
+            next_data[64*q +: 64] = ({64{select_west[q+1]}} & west_data[64*q +: 64]) | ({64{select_east[q+1]}} & east_data[64*q +: 64]);
+    end
+
+    wire       next_acknowledge = (select_west[0] & west_acknowledge) | (select_east[0] & east_acknowledge);
+    wire [1:0] next_kind = select_config ? 2'd2 : {1'b0, next_acknowledge};
+    wire [7:0] next_id = ({8{select_west[0]}} & west_id) | ({8{select_east[0]}} & east_id) | ({8{select_config}} & config_held_id);
+    wire       next_error = (select_west[0] & west_error) | (select_east[0] & east_error) | (select_config & config_held_error);
 
     wire response_clk;
 

@@ -164,35 +164,40 @@ module llc_slice (
 
     // Column streams
     wire         west_response_valid;
+    wire         west_response_pending;
+    wire         west_response_stage_full;
     wire         west_response_acknowledge;
     wire [7:0]   west_response_id;
     wire         west_response_last;
     wire         west_response_error;
     wire [255:0] west_response_data;
-    wire         west_response_credit;
+    wire         west_response_pop;
     wire         west_writeback_valid;
     wire [1:0]   west_writeback_bank;
     wire         west_writeback_last;
     wire [255:0] west_writeback_data;
-    wire         west_writeback_credit;
+    wire         west_writeback_pop;
     wire         west_writeback_empty;
     wire         east_response_valid;
+    wire         east_response_pending;
+    wire         east_response_stage_full;
     wire         east_response_acknowledge;
     wire [7:0]   east_response_id;
     wire         east_response_last;
     wire         east_response_error;
     wire [255:0] east_response_data;
-    wire         east_response_credit;
+    wire         east_response_pop;
     wire         east_writeback_valid;
     wire [1:0]   east_writeback_bank;
     wire         east_writeback_last;
     wire [255:0] east_writeback_data;
-    wire         east_writeback_credit;
+    wire         east_writeback_pop;
     wire         east_writeback_empty;
 
     // West column, banks 0 and 1
     llc_column_interface #(
-        .COLUMN (0)
+        .COLUMN          (0),
+        .OUTPUT_REGISTER (0)
     ) u_column_west (
         .clk                  (clk),
         .reset                (reset),
@@ -218,23 +223,27 @@ module llc_slice (
         .rd_credit_response   (rd_credit_response[1:0]),
         .rd_credit_writeback  (rd_credit_writeback[1:0]),
         .response_valid       (west_response_valid),
+        .response_pending     (west_response_pending),
+        .response_stage_full  (west_response_stage_full),
         .response_acknowledge (west_response_acknowledge),
         .response_id          (west_response_id),
         .response_last        (west_response_last),
         .response_error       (west_response_error),
         .response_data        (west_response_data),
-        .response_credit      (west_response_credit),
+        .response_pop         (west_response_pop),
         .writeback_valid      (west_writeback_valid),
         .writeback_bank       (west_writeback_bank),
         .writeback_last       (west_writeback_last),
         .writeback_data       (west_writeback_data),
-        .writeback_credit     (west_writeback_credit),
+        .writeback_pop        (west_writeback_pop),
         .writeback_empty      (west_writeback_empty)
     );
 
-    // East column, banks 2 and 3
+    // East column, banks 2 and 3. Its responses are queued once before they
+    // cross the spine, so an east bank's first beat leaves in cycle 9.
     llc_column_interface #(
-        .COLUMN (1)
+        .COLUMN          (1),
+        .OUTPUT_REGISTER (1)
     ) u_column_east (
         .clk                  (clk),
         .reset                (reset),
@@ -260,17 +269,19 @@ module llc_slice (
         .rd_credit_response   (rd_credit_response[3:2]),
         .rd_credit_writeback  (rd_credit_writeback[3:2]),
         .response_valid       (east_response_valid),
+        .response_pending     (east_response_pending),
+        .response_stage_full  (east_response_stage_full),
         .response_acknowledge (east_response_acknowledge),
         .response_id          (east_response_id),
         .response_last        (east_response_last),
         .response_error       (east_response_error),
         .response_data        (east_response_data),
-        .response_credit      (east_response_credit),
+        .response_pop         (east_response_pop),
         .writeback_valid      (east_writeback_valid),
         .writeback_bank       (east_writeback_bank),
         .writeback_last       (east_writeback_last),
         .writeback_data       (east_writeback_data),
-        .writeback_credit     (east_writeback_credit),
+        .writeback_pop        (east_writeback_pop),
         .writeback_empty      (east_writeback_empty)
     );
 
@@ -281,19 +292,22 @@ module llc_slice (
         .scan_en          (scan_en),
         .port_open        (port_open),
         .west_valid       (west_response_valid),
+        .west_pending     (west_response_pending),
         .west_acknowledge (west_response_acknowledge),
         .west_id          (west_response_id),
         .west_last        (west_response_last),
         .west_error       (west_response_error),
         .west_data        (west_response_data),
-        .west_credit      (west_response_credit),
+        .west_pop         (west_response_pop),
         .east_valid       (east_response_valid),
+        .east_pending     (east_response_pending),
+        .east_stage_full  (east_response_stage_full),
         .east_acknowledge (east_response_acknowledge),
         .east_id          (east_response_id),
         .east_last        (east_response_last),
         .east_error       (east_response_error),
         .east_data        (east_response_data),
-        .east_credit      (east_response_credit),
+        .east_pop         (east_response_pop),
         .config_valid     (config_valid),
         .config_ready     (config_ready),
         .config_id        (config_id),
@@ -325,13 +339,13 @@ module llc_slice (
         .west_bank         (west_writeback_bank),
         .west_last         (west_writeback_last),
         .west_data         (west_writeback_data),
-        .west_credit       (west_writeback_credit),
+        .west_pop          (west_writeback_pop),
         .west_column_empty (west_writeback_empty),
         .east_valid        (east_writeback_valid),
         .east_bank         (east_writeback_bank),
         .east_last         (east_writeback_last),
         .east_data         (east_writeback_data),
-        .east_credit       (east_writeback_credit),
+        .east_pop          (east_writeback_pop),
         .east_column_empty (east_writeback_empty),
         .fill_valid        (fill_valid),
         .fill_id           (fill_id),
@@ -516,6 +530,9 @@ module llc_slice (
         .note_line           (note_line[167:126]),
         .note_credit         (note_credit[3])
     );
+
+    // Only the east stream has an output queue
+    wire unused_west_response_stage_full = west_response_stage_full;
 
     // Top chains are stitched after synthesis
     wire [13:0] unused_scan_in = scan_in[13:0];

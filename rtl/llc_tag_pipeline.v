@@ -3,7 +3,8 @@
 // tags, checks parity and registers what the operation could commit, and T2 forwards the
 // two previous T2 results of the same set, runs the replacement loop and commits or
 // cancels. Counts and PLRU are written at the end of T2, while a tag write goes to its
-// macro in the next cycle and takes that cycle's lookup slot.
+// macro in the next cycle and takes that cycle's lookup slot. The forwarding muxes sit at
+// the end of T1, so T2 starts from registers that already hold the forwarded state.
 module llc_tag_pipeline (
     input  wire         clk,
     input  wire         reset,
@@ -11,7 +12,8 @@ module llc_tag_pipeline (
     input  wire [7:0]   sweep_index,
     input  wire         scan_en,
 
-    input  wire         issue_valid,
+    input  wire         issue_valid_next,
+    input  wire [7:0]   issue_set,
     input  wire [1:0]   issue_op,
     input  wire [41:0]  issue_line,
     input  wire [7:0]   issue_id,
@@ -27,10 +29,12 @@ module llc_tag_pipeline (
     output wire [3:0]   bank_credit_free,
     output wire         ack_free,
     output wire         flush_busy,
+    output wire         flush_busy_next,
 
     input  wire [3:0]   note_head_valid,
+    input  wire [3:0]   note_head_valid_next,
+    input  wire [31:0]  note_head_address,
     input  wire [7:0]   note_head_kind,
-    input  wire [23:0]  note_head_set,
     input  wire [19:0]  note_head_owner,
     input  wire [3:0]   note_head_dirty,
     input  wire [3:0]   note_head_first,
@@ -38,7 +42,7 @@ module llc_tag_pipeline (
     input  wire [167:0] note_head_line,
     output wire [3:0]   note_pop,
 
-    input  wire         walk_valid,
+    input  wire         walk_valid_next,
     input  wire [7:0]   walk_set,
     output wire         walk_taken,
     output wire         walk_finished,
@@ -113,64 +117,64 @@ module llc_tag_pipeline (
     reg  [1:0]   note_pointer;
     reg  [2:0]   note_wait;
     reg  [1:0]   note_bank;
-    wire [3:0]   note_upper;
-    wire [3:0]   note_candidates;
+    reg  [3:0]   choose_note;
+    reg          choose_request;
+    reg          choose_walk;
+    reg          choose_read;
     wire         note_waiting;
     wire         note_aged;
-    wire         t0_free;
     wire         note_wins;
     wire         request_wins;
     wire         walk_wins;
     wire         t0_read;
-    wire [7:0]   note_set_selected;
     wire [4:0]   note_owner_selected;
     wire [7:0]   t0_set;
     wire         tag_write_pending;
+    wire [1:0]   note_pointer_next;
+    wire [2:0]   note_wait_next;
+    wire [3:0]   note_upper_next;
+    wire [3:0]   note_candidates_next;
+    wire         note_waiting_next;
+    reg  [1:0]   note_bank_next;
+    wire         note_wins_next;
+    wire         request_wins_next;
+    wire         walk_wins_next;
 
-    // Round robin over the banks' note queues
-    assign note_waiting = |note_head_valid;
-    assign note_upper = note_head_valid & (4'b1111 << note_pointer);
-    assign note_candidates = (|note_upper) ? note_upper : note_head_valid;
-
-    always @* begin
-        note_bank = 2'd3;
-        if (note_candidates[2])
-            note_bank = 2'd2;
-        if (note_candidates[1])
-            note_bank = 2'd1;
-        if (note_candidates[0])
-            note_bank = 2'd0;
-    end
-
-    // Requests go first, but a note that has waited three cycles takes the fourth
-    assign note_aged = note_wait == 3'd3;
-    assign t0_free = ~sweep_active & ~tag_write_pending;
-    assign note_wins = t0_free & note_waiting & (note_aged | ~issue_valid);
-    assign request_wins = t0_free & issue_valid & ~note_wins;
-    assign walk_wins = t0_free & walk_valid & ~note_waiting & ~issue_valid;
-    assign t0_read = note_wins | request_wins | walk_wins;
+    // The choice was made in the cycle before, from the next state of every source (see
+    // Next T0 choice), so that only a one-hot mux stands in front of the macro address.
+    // A sweep can still take the cycle.
+    assign note_wins = (|choose_note) & ~sweep_active;
+    assign request_wins = choose_request & ~sweep_active;
+    assign walk_wins = choose_walk & ~sweep_active;
+    assign t0_read = choose_read & ~sweep_active;
 
     assign issue_taken = request_wins;
     assign walk_taken = walk_wins;
-    assign note_pop = {4{note_wins}} & (4'b0001 << note_bank);
+    assign note_pop = choose_note & {4{~sweep_active}};
+
+    // Round robin over the banks' note queues
+    assign note_waiting = |note_head_valid;
+    assign note_aged = note_wait == 3'd3;
 
     always @(posedge clk) begin
         if (reset) begin
             note_pointer <= 2'd0;
             note_wait <= 3'd0;
         end else begin
-            if (note_wins)
-                note_pointer <= note_bank + 2'd1;
-            if (note_wins | ~note_waiting)
-                note_wait <= 3'd0;
-            else if (!note_aged)
-                note_wait <= note_wait + 3'd1;
+            note_pointer <= note_pointer_next;
+            note_wait <= note_wait_next;
         end
     end
 
     assign note_owner_selected = note_head_owner[5*note_bank +: 5];
-    assign note_set_selected = {note_owner_selected[4:3], note_head_set[6*note_bank +: 6]};
-    assign t0_set = note_wins ? note_set_selected : request_wins ? issue_line[9:2] : walk_set;
+
+    // One-hot set mux
+    assign t0_set = ({8{choose_note[0]}} & note_head_address[7:0]) |
+                    ({8{choose_note[1]}} & note_head_address[15:8]) |
+                    ({8{choose_note[2]}} & note_head_address[23:16]) |
+                    ({8{choose_note[3]}} & note_head_address[31:24]) |
+                    ({8{choose_request}} & issue_set) |
+                    ({8{choose_walk}} & walk_set);
 
     // Macros
 
@@ -203,7 +207,7 @@ module llc_tag_pipeline (
     // The tag write of the last T2 goes to its macro now, in place of a lookup
     assign tag_write_pending = f1_tag_write;
     assign tag_write_word = {^{f1_tag_poison, f1_tag_valid, f1_tag}, f1_tag_valid, f1_tag};
-    assign tag_address = sweep_active ? sweep_index : tag_write_pending ? f1_set : t0_set;
+    assign tag_address = sweep_active ? sweep_index : (t0_set | ({8{tag_write_pending}} & f1_set));
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : tag_way
@@ -297,6 +301,20 @@ module llc_tag_pipeline (
     wire         t1_near_tag;
     wire         t1_far_set;
     wire         t1_far_tag;
+    wire         near_tag_write;
+    wire [7:0]   near_way;
+    wire [7:0]   far_way;
+    wire [7:0]   valid_forward;
+    wire [7:0]   poison_forward;
+    wire [7:0]   match_forward;
+    wire [255:0] tags_forward;
+    wire         state_near;
+    wire         state_far;
+    wire [31:0]  counts_forward;
+    wire [6:0]   plru_forward;
+    wire         miss_commit;
+    wire         walk_evict;
+    wire [2:0]   evict_way;
     wire         t1_config_sends;
     wire         t2_config_sends;
     wire         t2_is_rw;
@@ -373,11 +391,31 @@ module llc_tag_pipeline (
     assign t1_allowed_clean = t1_tag_mask & ~t1_poison;
     assign t1_allowed = (|t1_allowed_clean) ? t1_allowed_clean : t1_tag_mask;
 
-    // Same-set compares for T2 forwarding
+    // Forwarding, the last result first. Near is the op now in T2, whose results reach
+    // their registers at this edge, and far is the one before it, now in the f1 registers.
+    // A forwarded tag counts as clean, because its parity is checked only when a later
+    // lookup reads it from the macro.
     assign t1_near_set = t1_set == t2_set;
     assign t1_near_tag = t1_tag == t2_line[41:10];
     assign t1_far_set = t1_set == f1_set;
     assign t1_far_tag = t1_tag == f1_tag;
+    assign near_tag_write = miss_commit | walk_evict;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : forward_way
+            assign near_way[g] = near_tag_write & t1_near_set & (evict_way == g);
+            assign far_way[g] = f1_tag_write & t1_far_set & (f1_way == g);
+            assign valid_forward[g] = near_way[g] ? ~t2_walk : far_way[g] ? f1_tag_valid : t1_tag_valid[g];
+            assign poison_forward[g] = ~near_way[g] & ~far_way[g] & t1_poison[g];
+            assign match_forward[g] = near_way[g] ? (t1_near_tag & ~t2_walk) : far_way[g] ? (t1_far_tag & f1_tag_valid) : t1_match[g];
+            assign tags_forward[32*g +: 32] = near_way[g] ? t2_line[41:10] : far_way[g] ? f1_tag : t1_tags[32*g +: 32];
+        end
+    endgenerate
+
+    assign state_near = state_commit & t1_near_set;
+    assign state_far = f1_state_write & t1_far_set;
+    assign counts_forward = state_near ? counts_next : state_far ? f1_counts : t1_level;
+    assign plru_forward = state_near ? plru_next : state_far ? f1_plru : t1_plru;
 
     // The credits and slots read here are the ones that T2 sees next cycle, less what the op
     // now in T2 takes. We subtract the most it may take, so two ops never share the last one.
@@ -417,20 +455,8 @@ module llc_tag_pipeline (
     reg  [31:0]  t2_counts;
     reg  [7:0]   t2_allowed;
     reg  [6:0]   t2_plru;
-    reg          t2_near_set;
-    reg          t2_near_tag;
-    reg          t2_far_set;
-    reg          t2_far_tag;
     reg          t2_ok_hit;
     reg          t2_ok_miss;
-
-    reg          f2_state_write;
-    reg  [31:0]  f2_counts;
-    reg  [6:0]   f2_plru;
-    reg          f2_tag_write;
-    reg  [2:0]   f2_way;
-    reg  [31:0]  f2_tag;
-    reg          f2_tag_valid;
 
     reg  [7:0]   data_mask;
     reg          inject_tag;
@@ -447,18 +473,7 @@ module llc_tag_pipeline (
     reg  [2:0]   count_binary;
 
     wire         wide_clk;
-    wire [7:0]   near_way;
-    wire [7:0]   far_way;
-    wire         near_hit;
-    wire         far_hit;
-    wire [7:0]   valid_forward;
-    wire [7:0]   poison_forward;
-    wire [7:0]   match_forward;
-    wire [31:0]  tag_forward [0:7];
-    wire         state_near;
-    wire         state_far;
-    wire [31:0]  counts_forward;
-    wire [6:0]   plru_forward;
+    wire [31:0]  way_tag [0:7];
     wire         hit;
     wire         set_error;
     wire         replace_case;
@@ -468,7 +483,6 @@ module llc_tag_pipeline (
     wire [7:0]   evict_onehot;
     wire [7:0]   walk_candidates;
     wire         walk_found;
-    wire [2:0]   evict_way;
     wire [31:0]  evict_tag;
     wire         evict_valid;
     wire         evict_poison;
@@ -476,9 +490,7 @@ module llc_tag_pipeline (
     wire [6:0]   plru_touched;
     wire         rw_commit;
     wire         hit_commit;
-    wire         miss_commit;
     wire         config_commit;
-    wire         walk_evict;
     wire         note_attributed;
     wire         note_counts_change;
     wire         rw_hit;
@@ -519,16 +531,12 @@ module llc_tag_pipeline (
             t2_note_dirty <= t1_note_dirty;
             t2_note_first <= t1_note_first;
             t2_note_buffer <= t1_note_buffer;
-            t2_tag_valid <= t1_tag_valid;
-            t2_poison <= t1_poison;
-            t2_match <= t1_match;
-            t2_counts <= t1_level;
+            t2_tag_valid <= valid_forward;
+            t2_poison <= poison_forward;
+            t2_match <= match_forward;
+            t2_counts <= counts_forward;
             t2_allowed <= t1_allowed;
-            t2_plru <= t1_plru;
-            t2_near_set <= t1_near_set;
-            t2_near_tag <= t1_near_tag;
-            t2_far_set <= t1_far_set;
-            t2_far_tag <= t1_far_tag;
+            t2_plru <= plru_forward;
             t2_ok_hit <= t1_ok_hit;
             t2_ok_miss <= t1_ok_miss;
             t2_ok_config <= t1_ok_config;
@@ -543,47 +551,32 @@ module llc_tag_pipeline (
     );
 
     always @(posedge wide_clk) begin
-        t2_tags <= t1_tags;
+        t2_tags <= tags_forward;
     end
 
-    // Forwarding, the last result first. A forwarded tag counts as clean, because its
-    // parity is checked only when a later lookup reads it from the macro.
-    assign near_hit = t2_near_tag & f1_tag_valid;
-    assign far_hit = t2_far_tag & f2_tag_valid;
-
     generate
-        for (g = 0; g < 8; g = g + 1) begin : forward_way
-            assign near_way[g] = f1_tag_write & t2_near_set & (f1_way == g);
-            assign far_way[g] = f2_tag_write & t2_far_set & (f2_way == g);
-            assign valid_forward[g] = near_way[g] ? f1_tag_valid : far_way[g] ? f2_tag_valid : t2_tag_valid[g];
-            assign poison_forward[g] = ~near_way[g] & ~far_way[g] & t2_poison[g];
-            assign match_forward[g] = near_way[g] ? near_hit : far_way[g] ? far_hit : t2_match[g];
-            assign tag_forward[g] = near_way[g] ? f1_tag : far_way[g] ? f2_tag : t2_tags[32*g +: 32];
+        for (g = 0; g < 8; g = g + 1) begin : tag_word
+            assign way_tag[g] = t2_tags[32*g +: 32];
         end
     endgenerate
 
-    assign state_near = f1_state_write & t2_near_set;
-    assign state_far = f2_state_write & t2_far_set;
-    assign counts_forward = state_near ? f1_counts : state_far ? f2_counts : t2_counts;
-    assign plru_forward = state_near ? f1_plru : state_far ? f2_plru : t2_plru;
-
     // Hit and parity error of the set
-    assign hit = |match_forward;
+    assign hit = |t2_match;
     assign rw_hit = t2_request & hit;
-    assign set_error = |poison_forward;
+    assign set_error = |t2_poison;
 
     always @* begin
         hit_way = 3'd0;
         for (w = 7; w >= 0; w = w - 1)
-            if (match_forward[w])
+            if (t2_match[w])
                 hit_way = w[2:0];
     end
 
     assign touch_way = rw_hit ? hit_way : victim;
 
     llc_replacement u_replacement (
-        .counts        (counts_forward),
-        .plru          (plru_forward),
+        .counts        (t2_counts),
+        .plru          (t2_plru),
         .allowed       (t2_allowed),
         .victim        (victim),
         .victim_onehot (victim_onehot),
@@ -592,7 +585,7 @@ module llc_tag_pipeline (
     );
 
     // Lowest valid or poisoned way for a flush step
-    assign walk_candidates = valid_forward | poison_forward;
+    assign walk_candidates = t2_tag_valid | t2_poison;
     assign walk_found = |walk_candidates;
 
     always @* begin
@@ -605,9 +598,9 @@ module llc_tag_pipeline (
     assign walk_onehot = walk_candidates & ~(walk_candidates - 8'd1);
     assign evict_onehot = t2_walk ? walk_onehot : victim_onehot;
     assign evict_way = t2_walk ? walk_way : victim;
-    assign evict_tag = tag_forward[evict_way];
-    assign evict_valid = valid_forward[evict_way];
-    assign evict_poison = poison_forward[evict_way];
+    assign evict_tag = way_tag[evict_way];
+    assign evict_valid = t2_tag_valid[evict_way];
+    assign evict_poison = t2_poison[evict_way];
 
     // Commit or cancel
     assign rw_commit = t2_is_rw & (hit ? t2_ok_hit : t2_ok_miss);
@@ -636,8 +629,8 @@ module llc_tag_pipeline (
     assign note_attributed = lookup_hit;
 
     always @* begin
-        level_noted = counts_forward[4*t2_way +: 4];
-        counts_noted = counts_forward;
+        level_noted = t2_counts[4*t2_way +: 4];
+        counts_noted = t2_counts;
         if (t2_note_kind == NOTE_INSTALLED)
             level_noted = {level_noted[2:0], 1'b1};
         else
@@ -653,7 +646,7 @@ module llc_tag_pipeline (
     assign state_commit = hit_commit | miss_commit | walk_evict | (lookup_valid & note_counts_change);
 
     always @* begin
-        counts_base = t2_note ? counts_noted : counts_forward;
+        counts_base = t2_note ? counts_noted : t2_counts;
         counts_replaced = counts_base;
         for (v = 0; v < 8; v = v + 1) begin
             count_binary[2] = counts_base[4*v+3];
@@ -668,20 +661,16 @@ module llc_tag_pipeline (
     end
 
     assign counts_next = counts_replaced;
-    assign plru_next = t2_is_rw ? plru_touched : plru_forward;
+    assign plru_next = t2_is_rw ? plru_touched : t2_plru;
 
     // Results for forwarding, and the tag write of the next cycle
     always @(posedge clk) begin
         if (reset) begin
             f1_state_write <= 1'b0;
             f1_tag_write <= 1'b0;
-            f2_state_write <= 1'b0;
-            f2_tag_write <= 1'b0;
         end else begin
             f1_state_write <= state_commit;
-            f1_tag_write <= miss_commit | walk_evict;
-            f2_state_write <= f1_state_write;
-            f2_tag_write <= f1_tag_write;
+            f1_tag_write <= near_tag_write;
         end
     end
 
@@ -695,11 +684,6 @@ module llc_tag_pipeline (
             f1_tag_valid <= ~t2_walk;
             f1_tag_poison <= inject_tag;
         end
-        f2_counts <= f1_counts;
-        f2_plru <= f1_plru;
-        f2_way <= f1_way;
-        f2_tag <= f1_tag;
-        f2_tag_valid <= f1_tag_valid;
     end
 
     // Eviction slot for the old sector
@@ -760,6 +744,7 @@ module llc_tag_pipeline (
     assign flush_start = config_commit & (t2_config_kind == CONFIG_FLUSH) & ~t2_config_refused;
     assign ack_free = ~config_valid;
     assign flush_busy = flush_running;
+    assign flush_busy_next = flush_start | (flush_running & ~(config_valid & config_ready & config_is_flush));
 
     always @(posedge clk) begin
         if (reset) begin
@@ -827,9 +812,49 @@ module llc_tag_pipeline (
             miss_line <= t2_line;
             miss_id <= {t2_bank, t2_note_buffer};
             writeback_bank <= t2_bank;
-            writeback_line <= {note_attributed ? lookup_tag : tag_forward[t2_way], t2_set, t2_bank};
-            writeback_discard <= note_attributed ? lookup_discard : (poison_forward[t2_way] | ~valid_forward[t2_way]);
+            writeback_line <= {note_attributed ? lookup_tag : way_tag[t2_way], t2_set, t2_bank};
+            writeback_discard <= note_attributed ? lookup_discard : (t2_poison[t2_way] | ~t2_tag_valid[t2_way]);
         end
+    end
+
+    // Next T0 choice. Requests go first, but a note that has waited three cycles takes the
+    // fourth, and nothing but the tag write takes T0 in the cycle after a tag write.
+    assign note_pointer_next = note_wins ? note_bank + 2'd1 : note_pointer;
+    assign note_wait_next = (note_wins | ~note_waiting) ? 3'd0 : note_aged ? note_wait : note_wait + 3'd1;
+    assign note_upper_next = note_head_valid_next & (4'b1111 << note_pointer_next);
+    assign note_candidates_next = (|note_upper_next) ? note_upper_next : note_head_valid_next;
+    assign note_waiting_next = |note_head_valid_next;
+
+    always @* begin
+        note_bank_next = 2'd3;
+        if (note_candidates_next[2])
+            note_bank_next = 2'd2;
+        if (note_candidates_next[1])
+            note_bank_next = 2'd1;
+        if (note_candidates_next[0])
+            note_bank_next = 2'd0;
+    end
+
+    assign note_wins_next = ~near_tag_write & note_waiting_next & ((note_wait_next == 3'd3) | ~issue_valid_next);
+    assign request_wins_next = ~near_tag_write & issue_valid_next & ~note_wins_next;
+    assign walk_wins_next = ~near_tag_write & walk_valid_next & ~note_waiting_next & ~issue_valid_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            choose_note <= 4'd0;
+            choose_request <= 1'b0;
+            choose_walk <= 1'b0;
+            choose_read <= 1'b0;
+        end else begin
+            choose_note <= {4{note_wins_next}} & (4'b0001 << note_bank_next);
+            choose_request <= request_wins_next;
+            choose_walk <= walk_wins_next;
+            choose_read <= note_wins_next | request_wins_next | walk_wins_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        note_bank <= note_bank_next;
     end
 
 endmodule

@@ -1,0 +1,126 @@
+# Builds of the slice: flow stages per level, the bank's abstract, models, bench and CI
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+
+# The platform's list is replaced here because the platform sets it after the design's config.
+# DFFHQx4 is the only flop with Q and has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+BANK = $(ORFS) DESIGN_CONFIG=flow/llc_bank.mk WORK_HOME=build/llc_bank
+BANK_RESULTS = build/llc_bank/results/asap7/llc_bank/base
+BANK_RTL = $(shell sed -n 's|^ *\(llc_[a-z_]*\.v\).*|rtl/\1|p' flow/llc_bank.mk)
+BANK_SDC = flow/llc_bank.sdc constraints/llc_bank_func.sdc constraints/llc_bank_ports.sdc
+
+SLICE = $(ORFS) DESIGN_CONFIG=flow/llc_slice.mk WORK_HOME=build/llc_slice
+SLICE_RESULTS = build/llc_slice/results/asap7/llc_slice/base
+SLICE_RTL = $(shell sed -n 's|^ *\(llc_[a-z_]*\.v\).*|rtl/\1|p' flow/llc_slice.mk)
+SLICE_SDC = flow/llc_slice.sdc constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc
+
+ABSTRACT = build/llc_bank/abstract
+
+.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-place llc_bank-timing llc_bank-abstract
+.PHONY: llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing
+.PHONY: model bench ci ci-place check-floorplan pictures clean
+
+# Bank
+llc_bank-synth: $(BANK_RESULTS)/1_synth.odb
+llc_bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+llc_bank-place: $(BANK_RESULTS)/3_place.odb
+llc_bank-timing: $(BANK_RESULTS)/3_place.odb
+	$(BANK) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing TIMING_SDC=constraints/llc_bank_func.sdc
+llc_bank-abstract: $(ABSTRACT)/llc_bank.lef $(ABSTRACT)/llc_bank_slow.lib $(ABSTRACT)/llc_bank_typical.lib \
+	$(ABSTRACT)/llc_bank_fast.lib
+
+$(BANK_RESULTS)/1_synth.odb: $(BANK_RTL) $(BANK_SDC) flow/llc_bank.mk flow/common.mk
+	$(BANK) do-yosys-canonicalize do-yosys do-1_synth
+
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb flow/llc_bank_outline.tcl flow/llc_bank_floorplan.tcl \
+		flow/lying_macro.tcl flow/scan_swap.tcl flow/llc_bank_pdn.tcl
+	$(BANK) do-floorplan
+
+$(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb flow/check_constraints.tcl
+	$(BANK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing views are written one corner a session, since a session with both gives the fast view the slow arcs.
+$(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/3_place.odb flow/llc_bank_abstract.tcl
+	$(BANK) run RUN_SCRIPT=flow/llc_bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(ABSTRACT)
+
+$(ABSTRACT)/llc_bank.lef: $(ABSTRACT)/llc_bank_slow.lib
+
+# Slice
+llc_slice-synth: $(SLICE_RESULTS)/1_synth.odb
+llc_slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+llc_slice-place: $(SLICE_RESULTS)/3_place.odb
+llc_slice-timing: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing TIMING_SDC=constraints/llc_slice_func.sdc
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_SDC) flow/llc_slice.mk flow/common.mk $(ABSTRACT)/llc_bank_slow.lib
+	$(SLICE) do-yosys-canonicalize do-yosys do-1_synth
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(ABSTRACT)/llc_bank.lef flow/llc_slice_outline.tcl \
+		flow/llc_slice_floorplan.tcl flow/lying_macro.tcl flow/scan_swap.tcl flow/llc_slice_pdn.tcl
+	$(SLICE) do-floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/check_constraints.tcl
+	$(SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Bench of the slice
+bench:
+	signoff run signoff/llc_slice.toml --only design,bench --out build/bench
+
+# Layout pictures for runs/
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+BANK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+SLICE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeram7_256x34.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(CURDIR)/$(ABSTRACT)/llc_bank.lef
+
+pictures: runs/llc_bank_placed.png runs/llc_slice_placed.png
+
+runs/llc_bank_placed.png: $(BANK_RESULTS)/3_place.odb flow/layout_picture.py
+	echo "read_db $<; write_def build/llc_bank/3_place.def" | openroad -no_init -exit
+	klayout -zz -r flow/layout_picture.py -rd def=build/llc_bank/3_place.def -rd lefs="$(BANK_LEFS)" \
+		-rd png=$@ -rd width=800 -rd height=320
+
+runs/llc_slice_placed.png: $(SLICE_RESULTS)/3_place.odb flow/layout_picture.py
+	echo "read_db $<; write_def build/llc_slice/3_place.def" | openroad -no_init -exit
+	klayout -zz -r flow/layout_picture.py -rd def=build/llc_slice/3_place.def -rd lefs="$(SLICE_LEFS)" \
+		-rd png=$@ -rd width=800 -rd height=420
+
+# Checks of every landing
+ci-place: $(BANK_RESULTS)/3_3_place_gp.odb
+
+check-floorplan: $(BANK_RESULTS)/3_3_place_gp.odb
+	CHECK_LEVEL=llc_bank CHECK_DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl
+	if [ -f $(SLICE_RESULTS)/3_3_place_gp.odb ]; then \
+		CHECK_LEVEL=llc_slice CHECK_DATABASE=$(SLICE_RESULTS)/3_3_place_gp.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl; fi
+
+# The README's test command
+# Every step runs even after one has failed, so that a landing shows all of its faults at once.
+ci:
+	status=0; \
+	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants || status=1; \
+	$(MAKE) ci-place || status=1; \
+	signoff run signoff/llc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb || status=1; \
+	$(MAKE) llc_slice-synth || status=1; \
+	signoff run signoff/llc_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
+
+clean:
+	rm -rf build/llc_bank build/llc_slice build/bench

@@ -1,0 +1,31 @@
+# Bank power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# The M6 straps are the bank's supply pins, where the top's M7 straps land.
+define_pdn_grid -name bank -voltage_domains CORE -pins M6
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+# Back-pointer macro
+source $::env(FLOW_DIR)/lying_macro.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    add_lying_macro_grid $inst
+  }
+}
+
+# Data macros
+# Their supply rails are M4 stripes across the M5 straps, which connect straight down.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2 2 2 2}
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,99 @@
+# Slice floorplan: banks around the spine, tag and state macros in its middle, pins on its ends
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $units}]
+set core_left [expr {double([$core xMin]) / $units}]
+set core_bottom [expr {double([$core yMin]) / $units}]
+set core_top [expr {double([$core yMax]) / $units}]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# Macros by master
+set tag_macros {}
+set state_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    llc_bank { set bank([$inst getName]) $inst }
+    fakeram7_256x34 { lappend tag_macros $inst }
+    fakeregfile_128x64 { lappend state_macros $inst }
+  }
+}
+if {[array size bank] != 4 || [llength $tag_macros] != 8 || [llength $state_macros] != 2} {
+  utl::error FLW 921 "Slice needs 4 banks, 8 tag and 2 state macros, found [array size bank],\
+    [llength $tag_macros] and [llength $state_macros]"
+}
+
+# Banks
+# Banks are numbered by address bits 7:6, u_bank0 south-west to u_bank3 north-east. The north banks are
+# mirrored about x, so that every bank has its pin edge on the spine.
+set bank_master [$bank(u_bank0) getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $units}]
+set bank_height [expr {double([$bank_master getHeight]) / $units}]
+set east_x [expr {$core_left + $bank_width + $::env(BANK_CHANNEL)}]
+set north_y [expr {$core_top - $bank_height}]
+place_macro -macro_name u_bank0 -location [list $core_left $core_bottom] -orientation R0
+place_macro -macro_name u_bank1 -location [list $core_left $north_y] -orientation MX
+place_macro -macro_name u_bank2 -location [list $east_x $core_bottom] -orientation R0
+place_macro -macro_name u_bank3 -location [list $east_x $north_y] -orientation MX
+
+# Tag and state macros
+# They lie in two rows of four tag ways along the spine's edges, the north row R90 and the south row R270,
+# so that all pins face the T1 logic between the rows. Each row ends on the east with a state macro.
+set spine_bottom [expr {$core_bottom + $bank_height}]
+set spine_top $north_y
+set tag_master [[lindex $tag_macros 0] getMaster]
+set tag_length [expr {double([$tag_master getHeight]) / $units}]
+set tag_depth [expr {double([$tag_master getWidth]) / $units}]
+set state_master [[lindex $state_macros 0] getMaster]
+set state_length [expr {double([$state_master getHeight]) / $units}]
+set state_depth [expr {double([$state_master getWidth]) / $units}]
+set row_width [expr {4 * $tag_length + $state_length + 4 * 2 * $halo}]
+set row_left [expr {($die_width - $row_width) / 2.0}]
+
+source $::env(FLOW_DIR)/lying_macro.tcl
+set tag_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tag_macros]
+set state_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $state_macros]
+foreach row {south north} first {0 4} {
+  if {$row eq "south"} {
+    set orientation R270
+    set tag_y [expr {$spine_bottom + 2 * $halo}]
+    set state_y $tag_y
+  } else {
+    set orientation R90
+    set tag_y [expr {$spine_top - 2 * $halo - $tag_depth}]
+    set state_y [expr {$spine_top - 2 * $halo - $state_depth}]
+  }
+  set x $row_left
+  foreach inst [lrange $tag_macros $first [expr {$first + 3}]] {
+    place_lying_macro $inst $x $tag_y $orientation
+    set x [expr {$x + $tag_length + 2 * $halo}]
+  }
+  place_lying_macro [lindex $state_macros [expr {$first / 4}]] $x $state_y $orientation
+}
+
+# Pins
+# Request, response, reset and scan pins sit on the spine's west edge, memory pins on its east edge, on
+# M4 and M6. clk enters at the south-west corner on M7 and rises over u_bank0.
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set clock_x [expr {$core_left + 10.0}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.064 0.5} -force_to_die_boundary
+
+set west_ports [ports_matching {req_* rsp_* rst_n scan_*}]
+set east_ports [ports_matching {mem_*}]
+set_io_pin_constraint -pin_names $west_ports -region left:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names $east_ports -region right:$spine_bottom-$spine_top
+place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:*

@@ -1,0 +1,59 @@
+# Sign-off of the bank partition
+include = "signoff/llc_bank.limits.toml"
+design = "designs/llc_bank.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llc_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llc_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# The top's memories, which the slice bench that tests the bank needs
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# Bank port budgets
+# Both ends of every crossing between the top and a bank are flops, and the margin left after each side's
+# own delays is split by wire length, up to 400 um in the top and 100 um in the bank. The top takes 65% of
+# the period outside the bank in both directions.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[files]
+synth = "build/llc_bank/results/asap7/llc_bank/base/1_2_yosys.v"
+odb = "build/llc_bank/results/asap7/llc_bank/base/6_final.odb"
+gds = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"

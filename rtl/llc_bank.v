@@ -72,8 +72,10 @@ module llc_bank #(
     wire [63:0]  pointer_write_mask;
 
     wire [3:0]   array_enable;
-    wire         array_write;
-    wire [7:0]   array_address;
+    wire [3:0]   array_write;
+    wire [5:0]   array_set;
+    wire [3:0]   array_odd;
+    wire         array_beat;
     wire         array_from_fill;
     wire [255:0] array_read_data;
 
@@ -195,7 +197,9 @@ module llc_bank #(
         .pointer_write_mask       (pointer_write_mask),
         .array_enable             (array_enable),
         .array_write              (array_write),
-        .array_address            (array_address),
+        .array_set                (array_set),
+        .array_odd                (array_odd),
+        .array_beat               (array_beat),
         .array_from_fill          (array_from_fill),
         .fill_allocate_store      (fill_allocate_store),
         .fill_allocate            (fill_allocate),
@@ -275,7 +279,9 @@ module llc_bank #(
         .reset      (reset),
         .enable     (array_enable),
         .write      (array_write),
-        .address    (array_address),
+        .set        (array_set),
+        .odd        (array_odd),
+        .beat       (array_beat),
         .write_data (array_from_fill ? fill_array_data : write_read_data),
         .read_data  (array_read_data)
     );

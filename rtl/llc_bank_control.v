@@ -34,8 +34,10 @@ module llc_bank_control (
 
     // Data pairs
     output reg  [3:0]  array_enable,
-    output reg         array_write,
-    output reg  [7:0]  array_address,
+    output reg  [3:0]  array_write,
+    output reg  [5:0]  array_set,
+    output reg  [3:0]  array_odd,
+    output reg         array_beat,
     output wire        array_from_fill,
 
     // Fill buffers
@@ -137,6 +139,8 @@ module llc_bank_control (
     reg         bypass_reserved;
     reg         bypass_offered;
     reg  [2:0]  response_credits;
+    reg  [1:0]  response_pending;
+    wire [2:0]  response_available;
     reg  [7:0]  way_mask;
     reg         inject_parity;
 
@@ -148,6 +152,9 @@ module llc_bank_control (
     reg  [1:0]  b1_index;
     reg  [2:0]  b1_op;
     reg  [5:0]  b1_set;
+    reg  [7:0]  b1_set_high;
+    reg  [7:0]  b1_set_low;
+    reg         b1_forward;
     reg  [4:0]  b1_owner;
     reg  [7:0]  b1_id;
     reg  [41:0] b1_line;
@@ -157,10 +164,17 @@ module llc_bank_control (
 
     // Back-pointer write, registered one cycle and forwarded to the next B1
     reg         pointer_pending;
+    reg         pointer_live;
+    reg         pointer_target_live;
     reg  [5:0]  pointer_set;
+    reg  [7:0]  pointer_bad;
+    reg  [7:0]  pointer_target;
+    reg  [7:0]  pointer_new;
+    reg  [7:0]  pointer_clear;
+    wire [7:0]  pointer_ways;
+    wire        pointer_write;
     reg  [63:0] pointer_data;
-    reg  [7:0]  pointer_ways;
-    wire [63:0] pointer_mask;
+    reg  [63:0] pointer_mask;
 
     // B2, second cycle of a data pair access
     reg         b2_access;
@@ -232,26 +246,31 @@ module llc_bank_control (
     wire [5:0]  issue_set;
 
     wire        b1_valid;
-    wire        b1_forward;
+    wire [5:0]  next_set;
 
     wire [63:0] row;
     wire [7:0]  way_valid;
     wire [7:0]  way_dirty;
     wire [7:0]  way_bad;
     wire [39:0] way_owners;
+    wire [7:0]  hit;
     wire        any_hit;
     wire [2:0]  hit_way;
-    wire [3:0]  hit_pair;
-    wire        hit_odd;
     wire        hit_dirty;
     wire        any_bad;
     wire        any_allowed;
+    wire [7:0]  round_robin;
     wire [2:0]  round_robin_way;
     wire        use_invalid;
+    wire [7:0]  victim;
     wire [2:0]  victim_way;
     wire        victim_dirty;
     wire        victim_valid;
-    wire [4:0]  victim_owner;
+    reg  [4:0]  victim_owner;
+    wire        array_op;
+    wire        write_allowed;
+    reg  [3:0]  pair_hit;
+    reg  [3:0]  pair_round_robin;
 
     wire        install_pass;
     wire        command;
@@ -282,21 +301,14 @@ module llc_bank_control (
     wire        retry_update;
     reg         retry_wake;
     wire [2:0]  access_way;
-    wire [7:0]  target;
     wire [2:0]  target_way;
     wire [6:0]  new_fields;
-    wire [7:0]  new_byte;
-    wire [7:0]  clear_byte;
-    wire [7:0]  write_ways;
-    wire        pointer_write_now;
     wire [1:0]  response_used;
     wire [58:0] note_evicted;
     wire [58:0] note_installed;
     wire [58:0] note_miss;
     wire [58:0] note_invalidated;
 
-    reg  [63:0] write_bytes;
-    reg  [63:0] pointer_bits;
     integer     w;
 
     function [3:0] pair_of;
@@ -389,7 +401,8 @@ module llc_bank_control (
     // the other sources wait one cycle when they become ready in it.
     assign slot_free = (hold == 2'd0) & ~bypass_taken & ~reset & ~sweep_active;
     assign slot_internal = slot_free & ~bypass_reserved;
-    assign response_room = (response_credits >= 3'd2) | ((response_credits == 3'd1) & response_returned);
+    assign response_available = response_credits - {1'b0, response_pending};
+    assign response_room = (response_available >= 3'd2) | ((response_available == 3'd1) & response_returned);
     assign command_room = response_room & note_room;
     assign pick_install = slot_internal & fill_install_valid & response_room;
     assign pick_retry = slot_internal & ~fill_install_valid & retry_pick_valid & command_room;
@@ -408,8 +421,9 @@ module llc_bank_control (
     // issue, which keeps the wide selects off the issue decision. In a slot
     // reserved for the port the set goes from the port straight to the macro.
     assign issue_set = retry_pick_valid ? retry_set : (queue_valid ? queue_set : port_set);
+    assign next_set = bypass_reserved ? cmd_set : issue_set;
     assign pointer_read_enable = slot_free;
-    assign pointer_read_address = bypass_reserved ? cmd_set : issue_set;
+    assign pointer_read_address = next_set;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -479,6 +493,23 @@ module llc_bank_control (
         end
     end
 
+    // Set decode and forward compare for B1, loaded with the B1 register.
+    // The back-pointer write of the previous pass is already registered in
+    // B0, and no pass changes it before this one reaches B1. The port's set
+    // is decoded apart from the macro's address select, which keeps these
+    // loads off the macro's address path.
+    always @(posedge clk) begin
+        if (bypass_reserved) begin
+            b1_set_high <= 8'd1 << cmd_set[5:3];
+            b1_set_low <= 8'd1 << cmd_set[2:0];
+            b1_forward <= (cmd_set == pointer_set);
+        end else if (!b1_valid) begin
+            b1_set_high <= 8'd1 << issue_set[5:3];
+            b1_set_low <= 8'd1 << issue_set[2:0];
+            b1_forward <= (issue_set == pointer_set);
+        end
+    end
+
     // One idle cycle after each issue, two more after a write miss
     always @(posedge clk) begin
         if (reset)
@@ -495,19 +526,23 @@ module llc_bank_control (
     // credits stream one bank at a beat per cycle only if the port register
     // adds no cycle to the loop, so B0 counts a returned credit already while it
     // sits in that register.
+    // The B1 outcome goes into the counter one cycle late, through the pending
+    // register, and B0 subtracts the pending use itself, so it sees the same
+    // count as if the counter had been updated in B1.
     assign response_used = (read_hit | install_pass) ? 2'd2 : ((write_hit | defer_write) ? 2'd1 : 2'd0);
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             response_credits <= 3'd6;
-        else
-            response_credits <= response_credits + {2'd0, response_returned} - {1'b0, response_used};
+            response_pending <= 2'd0;
+        end else begin
+            response_credits <= response_credits + {2'd0, response_returned} - {1'b0, response_pending};
+            response_pending <= response_used;
+        end
     end
 
     // B1 back-pointer row with the previous pass's write forwarded, because
-    // that write reaches the macro on the edge that captures this read address.
-    // The compare is made in B1 from flops, well before the row arrives.
-    assign b1_forward = (pointer_set == b1_set);
+    // that write reaches the macro on the edge that captures this read address
     assign row = b1_forward ? ((pointer_read_data & ~pointer_mask) | (pointer_data & pointer_mask)) : pointer_read_data;
 
     llc_bank_lookup u_lookup (
@@ -517,10 +552,9 @@ module llc_bank_control (
         .dirty     (way_dirty),
         .bad       (way_bad),
         .owners    (way_owners),
+        .hit       (hit),
         .any_hit   (any_hit),
         .hit_way   (hit_way),
-        .hit_pair  (hit_pair),
-        .hit_odd   (hit_odd),
         .hit_dirty (hit_dirty)
     );
 
@@ -530,20 +564,29 @@ module llc_bank_control (
         .clk             (clk),
         .reset           (reset),
         .set             (b1_set),
+        .set_high        (b1_set_high),
+        .set_low         (b1_set_low),
         .allowed         (way_mask & ~fill_reserved),
         .valid           (way_valid),
         .dirty           (way_dirty),
         .store           (command),
         .advance         (allocate & ~use_invalid),
         .any_allowed     (any_allowed),
+        .round_robin     (round_robin),
         .round_robin_way (round_robin_way),
         .use_invalid     (use_invalid),
+        .victim          (victim),
         .victim_way      (victim_way),
         .victim_dirty    (victim_dirty)
     );
 
     assign victim_valid = ~use_invalid;
-    assign victim_owner = way_owners[5*victim_way +: 5];
+
+    always @* begin
+        victim_owner = 5'd0;
+        for (w = 0; w < 8; w = w + 1)
+            victim_owner = victim_owner | (way_owners[5*w +: 5] & {5{victim[w]}});
+    end
 
     // Operation classes
     assign install_pass = b1_valid & b1_install;
@@ -581,46 +624,47 @@ module llc_bank_control (
     assign response_error_now = b1_error | any_bad;
 
     // The back-pointer write covers the target way and every way whose parity
-    // failed. Only the way mask depends on the outcome, so the late decision
-    // drives eight flops and not the whole write register.
+    // failed. The B1 outcome is registered as the target way and a few enables,
+    // and the write mask and bytes are formed from them in the next cycle.
     assign target_way = ((write_pass | invalidate_op) & any_hit) ? hit_way : victim_way;
     assign new_fields = invalidate_op ? 7'd0 : {b1_owner[2:0], b1_owner[4:3], 1'b1, write_pass};
-    assign new_byte = {new_fields, ^new_fields ^ inject_parity};
-    assign clear_byte = {7'd0, inject_parity};
-    assign target = (write_hit | invalidate_hit | allocate) ? (8'd1 << target_way) : 8'd0;
-    assign write_ways = (go & (line_op | invalidate_op)) ? (way_bad | target) : 8'd0;
-    assign pointer_write_now = |write_ways;
-
-    always @* begin
-        for (w = 0; w < 8; w = w + 1) begin
-            write_bytes[8*w +: 8] = (target_way == w[2:0]) ? new_byte : clear_byte;
-            pointer_bits[8*w +: 8] = {8{pointer_ways[w]}};
-        end
-    end
 
     always @(posedge clk) begin
         if (reset) begin
             pointer_pending <= 1'b0;
+            pointer_live <= 1'b0;
             pointer_set <= 6'd0;
-            pointer_ways <= 8'd0;
         end else begin
-            pointer_pending <= pointer_write_now;
+            pointer_pending <= command;
             if (command) begin
+                pointer_live <= go & (line_op | invalidate_op);
                 pointer_set <= b1_set;
-                pointer_ways <= write_ways;
             end
         end
     end
 
-    assign pointer_mask = pointer_bits;
-
     always @(posedge clk) begin
-        if (command)
-            pointer_data <= write_bytes;
+        if (command) begin
+            pointer_target_live <= write_hit | invalidate_hit | allocate;
+            pointer_target <= 8'd1 << target_way;
+            pointer_bad <= way_bad;
+            pointer_new <= {new_fields, ^new_fields ^ inject_parity};
+            pointer_clear <= {7'd0, inject_parity};
+        end
+    end
+
+    assign pointer_ways = {8{pointer_live}} & (pointer_bad | (pointer_target & {8{pointer_target_live}}));
+    assign pointer_write = pointer_pending & (|pointer_ways);
+
+    always @* begin
+        for (w = 0; w < 8; w = w + 1) begin
+            pointer_data[8*w +: 8] = pointer_target[w] ? pointer_new : pointer_clear;
+            pointer_mask[8*w +: 8] = {8{pointer_ways[w]}};
+        end
     end
 
     // The sweep clears one row a cycle
-    assign pointer_write_enable = sweep_active | pointer_pending;
+    assign pointer_write_enable = sweep_active | pointer_write;
     assign pointer_write_address = sweep_active ? sweep_row : pointer_set;
     assign pointer_write_data = sweep_active ? 64'd0 : pointer_data;
     assign pointer_write_mask = sweep_active ? {64{1'b1}} : pointer_mask;
@@ -636,7 +680,7 @@ module llc_bank_control (
                 way_mask <= b1_line[7:0];
             if (config_go)
                 inject_parity <= b1_line[8];
-            else if (pointer_pending)
+            else if (pointer_write)
                 inject_parity <= 1'b0;
         end
     end
@@ -678,26 +722,45 @@ module llc_bank_control (
     assign note_second = victim_valid ? note_installed : note_miss;
     assign note_third = note_miss;
 
-    // First beat of the data pair access in B1
+    // First beat of the data pair access in B1. Each pair's enable, write and
+    // way bit come from the hit bits of its own two ways, so the macro inputs
+    // wait for the owner match but not for the encoded hit way or the outcome.
     assign access_way = any_hit ? hit_way : round_robin_way;
+    assign array_op = line_op | invalidate_op;
+    assign write_allowed = command & write_pass & ~line_wait_early;
+
+    always @* begin
+        for (w = 0; w < 4; w = w + 1) begin
+            pair_hit[w] = hit[2*w] | hit[2*w+1];
+            pair_round_robin[w] = round_robin[2*w] | round_robin[2*w+1];
+        end
+    end
 
     always @* begin
         if (b1_valid && b1_install) begin
             array_enable = pair_of(fill_info_way[2:1]) & {4{~fill_info_marked}};
-            array_write = 1'b1;
-            array_address = {fill_info_set, fill_info_way[0], 1'b0};
+            array_write = 4'b1111;
+            array_set = fill_info_set;
+            array_odd = {4{fill_info_way[0]}};
+            array_beat = 1'b0;
         end else if (b1_valid) begin
-            array_enable = (any_hit ? hit_pair : pair_of(round_robin_way[2:1])) & {4{line_op | invalidate_op}};
-            array_write = write_hit;
-            array_address = {b1_set, any_hit ? hit_odd : round_robin_way[0], 1'b0};
+            array_enable = (pair_hit | (pair_round_robin & {4{~any_hit}})) & {4{array_op}};
+            array_write = pair_hit & {4{write_allowed}};
+            array_set = b1_set;
+            array_odd = {hit[7], hit[5], hit[3], hit[1]} | (~pair_hit & {4{round_robin_way[0]}});
+            array_beat = 1'b0;
         end else if (b2_access) begin
             array_enable = pair_of(b2_way[2:1]);
-            array_write = b2_write;
-            array_address = {b2_set, b2_way[0], 1'b1};
+            array_write = {4{b2_write}};
+            array_set = b2_set;
+            array_odd = {4{b2_way[0]}};
+            array_beat = 1'b1;
         end else begin
             array_enable = pair_of(deferred_way[2:1]) & {4{deferred_stage[1] | deferred_stage[2]}};
-            array_write = 1'b1;
-            array_address = {deferred_set, deferred_way[0], deferred_stage[2]};
+            array_write = 4'b1111;
+            array_set = deferred_set;
+            array_odd = {4{deferred_way[0]}};
+            array_beat = deferred_stage[2];
         end
     end
 

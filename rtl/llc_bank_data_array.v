@@ -3,8 +3,10 @@ module llc_bank_data_array (
     input  wire         clk,
     input  wire         reset,
     input  wire [3:0]   enable,
-    input  wire         write,
-    input  wire [7:0]   address,
+    input  wire [3:0]   write,
+    input  wire [5:0]   set,
+    input  wire [3:0]   odd,
+    input  wire         beat,
     input  wire [255:0] write_data,
     output reg  [255:0] read_data
 );
@@ -13,14 +15,16 @@ module llc_bank_data_array (
     wire [1023:0] pair_data;
     integer       p;
 
+    // Each pair has its own write enable and way bit, so that B1 can drive
+    // them from the hit vector of its own two ways
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : pair
             llc_data_ram u_low (
                 .clk        (clk),
                 .enable     (enable[g]),
-                .write      (write),
-                .address    (address),
+                .write      (write[g]),
+                .address    ({set, odd[g], beat}),
                 .write_data (write_data[127:0]),
                 .read_data  (pair_data[256*g +: 128])
             );
@@ -28,8 +32,8 @@ module llc_bank_data_array (
             llc_data_ram u_high (
                 .clk        (clk),
                 .enable     (enable[g]),
-                .write      (write),
-                .address    (address),
+                .write      (write[g]),
+                .address    ({set, odd[g], beat}),
                 .write_data (write_data[255:128]),
                 .read_data  (pair_data[256*g+128 +: 128])
             );
@@ -42,7 +46,7 @@ module llc_bank_data_array (
         if (reset)
             read_pair <= 4'd0;
         else
-            read_pair <= enable & {4{~write}};
+            read_pair <= enable & ~write;
     end
 
     always @* begin

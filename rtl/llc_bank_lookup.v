@@ -6,15 +6,13 @@ module llc_bank_lookup (
     output reg  [7:0]  dirty,
     output reg  [7:0]  bad,
     output reg  [39:0] owners,
+    output reg  [7:0]  hit,
     output wire        any_hit,
     output reg  [2:0]  hit_way,
-    output wire [3:0]  hit_pair,
-    output wire        hit_odd,
     output wire        hit_dirty
 );
 
     reg [7:0] entry;
-    reg [7:0] hit;
     integer   w;
 
     // A byte is {tag way, C2, valid, dirty, parity}, and owner is {C2, tag way}
@@ -37,11 +35,7 @@ module llc_bank_lookup (
         end
     end
 
-    // The data pair and row are taken from the hit vector directly, which is
-    // shorter than encoding the way and decoding it again
-    assign hit_pair = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
-    assign hit_odd = hit[7] | hit[5] | hit[3] | hit[1];
-    assign any_hit = |hit_pair;
+    assign any_hit = |hit;
     assign hit_dirty = |(hit & dirty);
 
 endmodule

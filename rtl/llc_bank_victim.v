@@ -8,63 +8,85 @@ module llc_bank_victim (
 
     // B1 choice
     input  wire [5:0] set,
+    input  wire [7:0] set_high,
+    input  wire [7:0] set_low,
     input  wire [7:0] allowed,
     input  wire [7:0] valid,
     input  wire [7:0] dirty,
     input  wire       store,
     input  wire       advance,
     output wire       any_allowed,
+    output wire [7:0] round_robin,
     output wire [2:0] round_robin_way,
     output wire       use_invalid,
+    output wire [7:0] victim,
     output wire [2:0] victim_way,
     output wire       victim_dirty
 );
 
     reg  [191:0] pointers;
+    reg  [2:0]   start;
     reg          pending;
     reg  [5:0]   pending_set;
     reg  [2:0]   pending_value;
-    wire [2:0]   start;
     wire [7:0]   from_start;
     wire [7:0]   invalid;
+    integer      s;
 
-    function [2:0] lowest;
+    function [7:0] lowest;
         input [7:0] vector;
         integer k;
         begin
-            lowest = 3'd0;
+            lowest = 8'd0;
             for (k = 7; k >= 0; k = k - 1) begin
                 if (vector[k])
-                    lowest = k[2:0];
+                    lowest = 8'd1 << k;
             end
         end
     endfunction
 
+    function [2:0] encode;
+        input [7:0] one_hot;
+        begin
+            encode = {|one_hot[7:4], one_hot[7] | one_hot[6] | one_hot[3] | one_hot[2],
+                      one_hot[7] | one_hot[5] | one_hot[3] | one_hot[1]};
+        end
+    endfunction
+
+    // Pointer read. The set comes as two one-hot halves from B0, so the read
+    // is an AND-OR of the 64 pointers and not a mux tree on the six set flops.
+    always @* begin
+        start = 3'd0;
+        for (s = 0; s < 64; s = s + 1)
+            start = start | (pointers[3*s +: 3] & {3{set_high[s / 8] & set_low[s % 8]}});
+    end
+
     // Round-robin choice
-    assign start = pointers[3*set +: 3];
     assign from_start = allowed & (8'hff << start);
     assign any_allowed = |allowed;
-    assign round_robin_way = (|from_start) ? lowest(from_start) : lowest(allowed);
+    assign round_robin = (|from_start) ? lowest(from_start) : lowest(allowed);
+    assign round_robin_way = encode(round_robin);
 
     // Invalid ways first
     assign invalid = allowed & ~valid;
     assign use_invalid = |invalid;
-    assign victim_way = use_invalid ? lowest(invalid) : round_robin_way;
-    assign victim_dirty = ~use_invalid & dirty[round_robin_way];
+    assign victim = use_invalid ? lowest(invalid) : round_robin;
+    assign victim_way = encode(victim);
+    assign victim_dirty = ~use_invalid & |(dirty & round_robin);
 
-    // Pointer update, one cycle after B1 so that the late decision drives
-    // only the three bits of the pending value
+    // Pointer update, one cycle after B1. Only an allocation into a valid way
+    // moves the pointer, and the late decision drives the one pending flop.
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset)
             pending <= 1'b0;
-            pending_set <= 6'd0;
-            pending_value <= 3'd0;
-        end else begin
-            pending <= store;
-            if (store) begin
-                pending_set <= set;
-                pending_value <= advance ? round_robin_way + 3'd1 : start;
-            end
+        else
+            pending <= store & advance;
+    end
+
+    always @(posedge clk) begin
+        if (store) begin
+            pending_set <= set;
+            pending_value <= round_robin_way + 3'd1;
         end
     end
 

@@ -21,57 +21,89 @@ SLICE_SDC = flow/llc_slice.sdc constraints/llc_slice_func.sdc constraints/llc_sl
 
 ABSTRACT = build/llc_bank/abstract
 
-.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-place llc_bank-timing llc_bank-abstract
-.PHONY: llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing
-.PHONY: model bench ci ci-place check-floorplan pictures clean
+# Content stamps
+# build/ outlives checkouts and their file dates, so each stage keeps the md5 sums of its inputs beside its
+# result. A stamp is rewritten only when a sum changes, and the stage is rebuilt only then or when the stage
+# before it was.
+stamp = mkdir -p $(@D); { md5sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-global-place llc_bank-place llc_bank-timing llc_bank-abstract
+.PHONY: llc_slice-netlist llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing llc_slice-congestion
+.PHONY: model bench ci check-floorplan check-floorplan-slice pictures clean FORCE
 
 # Bank
 llc_bank-synth: $(BANK_RESULTS)/1_synth.odb
 llc_bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+llc_bank-global-place: $(BANK_RESULTS)/3_3_place_gp.odb
 llc_bank-place: $(BANK_RESULTS)/3_place.odb
 llc_bank-timing: $(BANK_RESULTS)/3_place.odb
 	$(BANK) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing TIMING_SDC=constraints/llc_bank_func.sdc
 llc_bank-abstract: $(ABSTRACT)/llc_bank.lef $(ABSTRACT)/llc_bank_slow.lib $(ABSTRACT)/llc_bank_typical.lib \
 	$(ABSTRACT)/llc_bank_fast.lib
 
-$(BANK_RESULTS)/1_synth.odb: $(BANK_RTL) $(BANK_SDC) flow/llc_bank.mk flow/common.mk
+$(BANK_RESULTS)/1_synth.md5: FORCE
+	$(call stamp,$(BANK_RTL) $(BANK_SDC) flow/llc_bank.mk flow/common.mk,DONT_USE $(DONT_USE))
+$(BANK_RESULTS)/1_synth.odb: $(BANK_RESULTS)/1_synth.md5
 	$(BANK) do-yosys-canonicalize do-yosys do-1_synth
 
-$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb flow/llc_bank_outline.tcl flow/llc_bank_floorplan.tcl \
-		flow/lying_macro.tcl flow/scan_swap.tcl flow/llc_bank_pdn.tcl
+$(BANK_RESULTS)/2_floorplan.md5: FORCE
+	$(call stamp,flow/llc_bank_outline.tcl flow/llc_bank_floorplan.tcl flow/lying_macro.tcl flow/scan_swap.tcl \
+		flow/llc_bank_pdn.tcl)
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_RESULTS)/2_floorplan.md5
 	$(BANK) do-floorplan
 
-$(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb flow/check_constraints.tcl
+$(BANK_RESULTS)/3_3_place_gp.md5: FORCE
+	$(call stamp,flow/global_place_hook.tcl flow/scan_stitch.tcl flow/check_constraints.tcl)
+$(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/3_3_place_gp.md5
 	$(BANK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb
 	$(BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Timing views are written one corner a session, since a session with both gives the fast view the slow arcs.
-$(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/3_place.odb flow/llc_bank_abstract.tcl
+$(ABSTRACT)/abstract.md5: FORCE
+	$(call stamp,flow/llc_bank_abstract.tcl)
+$(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/3_place.odb $(ABSTRACT)/abstract.md5
 	$(BANK) run RUN_SCRIPT=flow/llc_bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(ABSTRACT)
 
 $(ABSTRACT)/llc_bank.lef: $(ABSTRACT)/llc_bank_slow.lib
 
 # Slice
+# Its synthesis reads the bank as a black box with the ports of its RTL, so the netlist needs no bank views.
+llc_slice-netlist: $(SLICE_RESULTS)/1_2_yosys.v
 llc_slice-synth: $(SLICE_RESULTS)/1_synth.odb
 llc_slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 llc_slice-place: $(SLICE_RESULTS)/3_place.odb
 llc_slice-timing: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing TIMING_SDC=constraints/llc_slice_func.sdc
+llc_slice-congestion: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE) run RUN_SCRIPT=flow/global_route_estimate.tcl RUN_LOG_NAME_STEM=global_route_estimate
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_SDC) flow/llc_slice.mk flow/common.mk $(ABSTRACT)/llc_bank_slow.lib
-	$(SLICE) do-yosys-canonicalize do-yosys do-1_synth
+$(SLICE_RESULTS)/1_2_yosys.md5: FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) flow/llc_slice.mk flow/common.mk,DONT_USE $(DONT_USE))
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_RESULTS)/1_2_yosys.md5
+	$(SLICE) do-yosys-canonicalize do-yosys
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(ABSTRACT)/llc_bank.lef flow/llc_slice_outline.tcl \
-		flow/llc_slice_floorplan.tcl flow/lying_macro.tcl flow/scan_swap.tcl flow/llc_slice_pdn.tcl
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v $(ABSTRACT)/llc_bank.lef $(ABSTRACT)/llc_bank_slow.lib \
+		$(ABSTRACT)/llc_bank_typical.lib $(ABSTRACT)/llc_bank_fast.lib
+	$(SLICE) do-1_synth
+
+$(SLICE_RESULTS)/2_floorplan.md5: FORCE
+	$(call stamp,flow/llc_slice_outline.tcl flow/llc_slice_floorplan.tcl flow/lying_macro.tcl flow/scan_swap.tcl \
+		flow/llc_slice_pdn.tcl)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/2_floorplan.md5
 	$(SLICE) do-floorplan
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/check_constraints.tcl
+$(SLICE_RESULTS)/3_3_place_gp.md5: FORCE
+	$(call stamp,flow/global_place_hook.tcl flow/scan_stitch.tcl flow/check_constraints.tcl)
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/3_3_place_gp.md5
 	$(SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+FORCE:
 
 # Protocol models
 model:
@@ -101,24 +133,23 @@ runs/llc_slice_placed.png: $(SLICE_RESULTS)/3_place.odb flow/layout_picture.py
 		-rd png=$@ -rd width=800 -rd height=420
 
 # Checks of every landing
-ci-place: $(BANK_RESULTS)/3_3_place_gp.odb
-
 check-floorplan: $(BANK_RESULTS)/3_3_place_gp.odb
 	CHECK_LEVEL=llc_bank CHECK_DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl
-	if [ -f $(SLICE_RESULTS)/3_3_place_gp.odb ]; then \
-		CHECK_LEVEL=llc_slice CHECK_DATABASE=$(SLICE_RESULTS)/3_3_place_gp.odb \
-		openroad -no_init -exit scripts/check_floorplan.tcl; fi
+
+check-floorplan-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
+	CHECK_LEVEL=llc_slice CHECK_DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The README's test command
-# Every step runs even after one has failed, so that a landing shows all of its faults at once.
+# Every step runs even after one has failed, so that a landing shows all of its faults at once. The slice's
+# early run reads the black-box netlist with no bank views, since those in build/ may be from another checkout.
 ci:
 	status=0; \
 	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants || status=1; \
 	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants || status=1; \
-	$(MAKE) ci-place || status=1; \
+	$(MAKE) llc_bank-global-place || status=1; \
 	signoff run signoff/llc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb || status=1; \
-	$(MAKE) llc_slice-synth || status=1; \
-	signoff run signoff/llc_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v || status=1; \
+	$(MAKE) llc_slice-netlist || status=1; \
+	signoff run signoff/llc_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v -D bank_views=none || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 

@@ -6,11 +6,11 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export FLOW_DIR
 
 # Synthesis
-# Synthesis maps at the slow corner and reads the slow view of a hardened block. The flow looks for the
-# period in the SDC's own text, and ours has it in a sourced file, so it is given here as well.
+# Synthesis maps at the slow corner. The flow looks for the period in the SDC's own text, and ours has it in
+# a sourced file, so it is given here as well.
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1149
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Constraints under a name of our own, which the flow keeps after synthesis
 export FLOW_SDC_FILE = $(SDC_FILE)
@@ -33,7 +33,8 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 0 0
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
+# Chains are stitched once the flops have their places, and the landing checks then see them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 
 # Clock tree and repair
 # Port budgets count from the built tree, so the SDC is read again after it and repair runs in our hook.

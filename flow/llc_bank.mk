@@ -33,11 +33,17 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/llc_bank_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/llc_bank_floorplan.tcl
 export BANK_UTILIZATION = 54
-export SPINE_HEIGHT = 71
+# The spine carries about 1,860 signals across its middle, which at 60% of the M4 and M6 tracks would need
+# 102 um. The bank's band above its data macros must still hold the lying back-pointer macro, which stops
+# the bank core at 96.4 um and the spine near 101 um, so 95 um keeps a few rows of the band in hand.
+export SPINE_HEIGHT = 95
 export BANK_CHANNEL = 12
 # Between the two macros of a pair: their pin columns and the pair's data registers
 export DATA_CHANNEL = 18
 export PDN_TCL = $(FLOW_DIR)/llc_bank_pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2

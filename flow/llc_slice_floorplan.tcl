@@ -38,6 +38,17 @@ place_macro -macro_name u_bank1 -location [list $core_left $north_y] -orientatio
 place_macro -macro_name u_bank2 -location [list $east_x $core_bottom] -orientation R0
 place_macro -macro_name u_bank3 -location [list $east_x $north_y] -orientation MX
 
+# Channels between the bank columns
+# Logic placed in a channel reaches the spine through the channel's mouth, which lies in the middle of the
+# spine where its horizontal tracks are scarcest. Soft blockages keep global placement out of both channels
+# and still let the legaliser and repair buffers use them.
+foreach {west east} {u_bank0 u_bank2 u_bank1 u_bank3} {
+  set west_box [$bank($west) getBBox]
+  set east_box [$bank($east) getBBox]
+  set channel [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $channel setSoft
+}
+
 # Tag and state macros
 # They lie in two rows of four tag ways along the spine's edges, the north row R90 and the south row R270,
 # so that all pins face the T1 logic between the rows. Each row ends on the east with a state macro.

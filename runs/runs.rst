@@ -4,8 +4,9 @@ Runs
 Each run that decided something, in order. Slack is functional mode at SS for
 setup and FF for hold, with ideal clocks and placement parasitics, before any
 setup repair. Overflow is the global placer's density overflow at its end,
-with its estimate of routing overflow (share of tiles) after it. Nothing is
-routed yet, so there are no DRC counts. Area is standard cells and macros.
+with its estimate of routing overflow (share of tiles) after it, and the
+global router's total overflow (GR) where it ran. Nothing is routed in detail
+yet, so there are no DRC counts. Area is standard cells and macros.
 
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow         DRC    area (um2)   record
@@ -22,6 +23,14 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 9    llc_bank   placement             -281.4     -11,088      +8.7      0.195, 9.43%     n/a    15,014       bank_placement.rst
 10   llc_slice  placement, trial      -367.0     -155,521     +6.35     0.193, 34.4%     n/a    128,844      slice_placement.rst
 11   both       landing checks        n/a        n/a          n/a       n/a              n/a    n/a          ci.rst
+12   llc_bank   placement, chains     -402.0     -26,227      +5.1      0.195, 9.85%     n/a    15,354       bank_chains.rst
+13   llc_slice  placement, chains     -340.5     -131,969     +5.25     0.193, 32.4%     n/a    129,230      slice_chains.rst
+14   llc_slice  global route of 10,   n/a        n/a          n/a       GR 8,919, GR 0   n/a    n/a          slice_congestion.rst
+                13
+15   llc_bank   placement, spine 95   +0.05      0            +5.2      0.194, 10.24%    n/a    15,228       bank_chains.rst
+16   llc_slice  global route,         -293.3     -23,307      +20.76    0.193, 28.0%,    n/a    129,121      slice_congestion.rst
+                spine 95                                                GR 0
+17   both       landing checks        n/a        n/a          n/a       n/a              n/a    n/a          ci.rst
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -29,4 +38,7 @@ the synthesis of ``LINE_BUFFERS`` 1 and 3 beside run 5. Run 10 is run 8 placed
 with the check left out, timed with the corrected bank view, and its area
 counts the four banks at their full outline. The checks of the placed
 databases and of spoiled copies are in floorplan_check.rst and
-placement_check.rst.
+placement_check.rst, and those of the scan chains in scan_chains.rst. Runs 12
+and 13 are on the RTL that registers the bank ports, run 15 on the bank's RTL
+as it stood in the working tree during the run, and run 16 places the slice
+with the bank of run 15.

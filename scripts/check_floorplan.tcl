@@ -93,9 +93,8 @@ proc centre_of {bterm} {
 }
 
 # Scan
-# Every flop must be a scan flop with its enable on scan_en. Once stitched, each chain holds at most 1,500
-# flops and the chains of a level are within 10% of each other.
-# The port's net reaches the flops through the buffers that placement adds.
+# Every flop is a scan flop with its enable on scan_en. Chains are traced from each scan_in bit to a flop's SI or
+# a bank's scan_in, and through the buffers and inverters that placement and repair add between two stages.
 proc port_behind {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -116,6 +115,43 @@ proc port_behind {net} {
   return ""
 }
 
+# What a net reaches through buffers and inverters: scan flops by their SI, bank pins and scan_out ports
+proc scan_reach {net} {
+  set reach [dict create flop {} block {} port {}]
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] && [dict size $seen] < 500} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        dict lappend reach port [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        dict lappend reach block $iterm
+      } elseif {[string match SDFH* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          dict lappend reach flop $inst
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $reach
+}
+
 set scan_flops {}
 set enable_nets [dict create]
 foreach inst [$block getInsts] {
@@ -133,53 +169,106 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set lengths {}
-foreach bterm [$block getBTerms] {
-  if {![string match "scan_in*" [$bterm getName]]} continue
-  set length 0
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    set through "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      # Hold buffers and inverters may sit between two flops of a chain
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set through [$output getNet]
-          }
+
+# Registers that sample rst_n, on which no chain may end
+set first_stages [dict create]
+set visited [dict create]
+set pending [list [[$block findBTerm rst_n] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $visited $net]} continue
+  dict set visited $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set first_stages $inst 1
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
         }
       }
     }
-    if {$next eq "NULL"} {
-      set next $through
+  }
+}
+
+# Chains
+# The level's own chains take the lowest scan_in bits, and bit own + bank chains x b + k at the slice is chain
+# k of u_bank<b>.
+set own_chains [setting $config SCAN_CHAINS]
+set bank_chains [setting flow/llc_bank.mk SCAN_CHAINS]
+set lengths {}
+set on_chain [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+  set reach [scan_reach [$bterm getNet]]
+
+  # Through a bank
+  if {[llength [dict get $reach block]]} {
+    set iterm [lindex [dict get $reach block] 0]
+    set bank_name [[$iterm getInst] getName]
+    regexp {^u_bank([0-9]+)$} $bank_name -> bank_number
+    regexp {\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bank_bit
+    if {![info exists bank_number] || [[$iterm getMTerm] getName] ne "scan_in\[$bank_bit\]" ||
+        $index != $own_chains + $bank_chains * $bank_number + $bank_bit} {
+      lappend failures "scan_in\[$index\] reaches $bank_name/[[$iterm getMTerm] getName]"
+      continue
     }
-    set net $next
-    if {$length > [llength $scan_flops]} break
+    set ends [dict get [scan_reach [[[$iterm getInst] findITerm "scan_out\[$bank_bit\]"] getNet]] port]
+    if {$ends ne [list "scan_out\[$index\]"]} {
+      lappend failures "$bank_name/scan_out\[$bank_bit\] reaches [expr {[llength $ends] ? [join $ends] : "no port"}], not scan_out\[$index\]"
+    }
+    unset bank_number
+    continue
+  }
+
+  # Own chain
+  set length 0
+  set last ""
+  while {[llength [dict get $reach flop]] == 1} {
+    set inst [lindex [dict get $reach flop] 0]
+    if {[dict exists $on_chain $inst]} {
+      lappend failures "chain from scan_in\[$index\] meets [$inst getName] a second time"
+      break
+    }
+    dict set on_chain $inst $index
+    incr length
+    set last $inst
+    set reach [scan_reach [[$inst findITerm QN] getNet]]
+  }
+  if {[llength [dict get $reach flop]] > 1} {
+    lappend failures "chain from scan_in\[$index\] forks after [expr {$last eq "" ? "its port" : [$last getName]}]"
+  }
+  if {$length == 0} {
+    lappend failures "scan_in\[$index\] reaches no scan flop or bank"
+    continue
   }
   lappend lengths $length
-}
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest [tcl::mathfunc::max {*}$lengths]
-if {$longest == 0} {
-  lappend notes "[llength $scan_flops] scan flops, chains not stitched yet"
-} else {
-  foreach length $lengths {
-    if {$length > 1500} {
-      lappend failures "a chain holds $length flops"
-    }
+  if {[dict get $reach port] ne [list "scan_out\[$index\]"]} {
+    lappend failures "chain from scan_in\[$index\] ends at [expr {[llength [dict get $reach port]] ? [join [dict get $reach port]] : "no port"}]"
   }
+  if {$length > 1500} {
+    lappend failures "chain from scan_in\[$index\] holds $length flops"
+  }
+  if {[dict exists $first_stages $last]} {
+    lappend failures "chain from scan_in\[$index\] ends on [$last getName], which samples rst_n"
+  }
+}
+if {[llength $lengths] != $own_chains} {
+  lappend failures "the level has [llength $lengths] chains of its own, SCAN_CHAINS is $own_chains"
+}
+if {[dict size $on_chain] != [llength $scan_flops]} {
+  lappend failures "[expr {[llength $scan_flops] - [dict size $on_chain]}] of [llength $scan_flops] scan flops are on no chain"
+}
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
   if {$longest > 1.1 * $shortest} {
     lappend failures "chains hold $shortest to $longest flops, more than 10% apart"
   }
-  lappend notes "[llength $lengths] chains of $shortest to $longest flops"
+  lappend notes "[llength $lengths] chains of $shortest to $longest flops, [dict size $first_stages] flops sample rst_n"
 }
 
 # Level targets
@@ -265,6 +354,11 @@ if {$level eq "llc_bank"} {
   }
   set spine_bottom [[$bank(u_bank0) getBBox] yMax]
   set spine_top [[$bank(u_bank1) getBBox] yMin]
+  set spine [um [expr {$spine_top - $spine_bottom}]]
+  lappend notes [format "spine %.2f um high" $spine]
+  if {$spine < [setting $config SPINE_HEIGHT] - 1.0} {
+    lappend failures [format "spine is %.2f um high, the flow plans %s um" $spine [setting $config SPINE_HEIGHT]]
+  }
 
   # Tag and state macros lying in the middle third, pins towards the spine's middle
   foreach inst $memories {

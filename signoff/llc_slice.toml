@@ -2,6 +2,11 @@
 include = "signoff/llc_slice.limits.toml"
 design = "designs/llc_slice.json"
 
+# Views of the placed bank. CI's early run sets bank_views to a folder that holds none, since its netlist
+# reads the bank as a black box and build/ may hold views of another checkout.
+[vars]
+bank_views = "build/llc_bank/abstract"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/llc_slice_func.sdc"]
@@ -28,9 +33,9 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "llc_bank"
-lef = "build/llc_bank/abstract/llc_bank.lef"
+lef = "$bank_views/llc_bank.lef"
 gds = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"
-lib = { slow = "build/llc_bank/abstract/llc_bank_slow.lib", typical = "build/llc_bank/abstract/llc_bank_typical.lib", fast = "build/llc_bank/abstract/llc_bank_fast.lib" }
+lib = { slow = "$bank_views/llc_bank_slow.lib", typical = "$bank_views/llc_bank_typical.lib", fast = "$bank_views/llc_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

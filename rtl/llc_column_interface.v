@@ -3,10 +3,12 @@
 // that the banks' response and writeback credits cover. Response beats may
 // bypass an empty landing queue, and the two banks' responses and writeback
 // lines are merged into one stream each, which the receiving unit pops. The
-// east column registers its response stream once before it crosses the spine.
+// stream that crosses the spine is registered once before it leaves, the
+// responses in the east column and the writebacks in the west column.
 module llc_column_interface #(
-    parameter COLUMN          = 0,
-    parameter OUTPUT_REGISTER = 0
+    parameter COLUMN             = 0,
+    parameter RESPONSE_REGISTER  = 0,
+    parameter WRITEBACK_REGISTER = 0
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -211,7 +213,7 @@ module llc_column_interface #(
     );
 
     generate
-        if (OUTPUT_REGISTER != 0) begin : stage
+        if (RESPONSE_REGISTER != 0) begin : stage
             // Output queue of two beats, so that the spine wires start at a
             // flop. It takes a beat only while it has room before the pop, so
             // the pop that comes back across the spine reaches only its pointers.
@@ -254,8 +256,13 @@ module llc_column_interface #(
     assign response_data = response_out[255:0];
 
     // First writeback mux stage
+    wire                       writeback_merged_valid;
+    wire                       writeback_merged_ready;
+    wire [WRITEBACK_WIDTH-1:0] writeback_merged_data;
+    wire                       writeback_merged_from_b;
     wire [WRITEBACK_WIDTH-1:0] writeback_out;
     wire                       writeback_from_b;
+    wire                       writeback_stage_empty;
 
     llc_stream_merge #(
         .WIDTH (WRITEBACK_WIDTH)
@@ -272,15 +279,55 @@ module llc_column_interface #(
         .b_last    (writeback_last_bank[1]),
         .b_data    (writeback_head[WRITEBACK_WIDTH +: WRITEBACK_WIDTH]),
         .b_pop     (writeback_bank_pop[1]),
-        .out_valid  (writeback_valid),
-        .out_ready  (writeback_pop),
-        .out_from_b (writeback_from_b),
-        .out_data   (writeback_out)
+        .out_valid  (writeback_merged_valid),
+        .out_ready  (writeback_merged_ready),
+        .out_from_b (writeback_merged_from_b),
+        .out_data   (writeback_merged_data)
     );
+
+    generate
+        if (WRITEBACK_REGISTER != 0) begin : writeback_stage
+            // Output queue of two beats, like the response queue above. The
+            // merge sends a line only when both its beats have landed, and it
+            // always has room for the second beat, so a first beat at the head
+            // is followed by its second one in the next cycle. The memory side
+            // can therefore start a line on any beat at the head, and the beats
+            // still leave back to back.
+            wire writeback_stage_full;
+            wire unused_credit;
+
+            llc_landing_buffer #(
+                .WIDTH        (WRITEBACK_WIDTH + 1),
+                .DEPTH        (2),
+                .BYPASS       (0),
+                .HEAD_CONTROL (2)
+            ) u_writeback_output (
+                .clk       (clk),
+                .reset     (reset),
+                .scan_en   (scan_en),
+                .in_valid  (writeback_merged_valid & ~writeback_stage_full),
+                .in_data   ({writeback_merged_from_b, writeback_merged_data}),
+                .out_valid (writeback_valid),
+                .out_data  ({writeback_from_b, writeback_out}),
+                .pop       (writeback_pop),
+                .empty     (writeback_stage_empty),
+                .full      (writeback_stage_full),
+                .credit    (unused_credit)
+            );
+
+            assign writeback_merged_ready = ~writeback_stage_full;
+        end else begin : writeback_direct
+            assign writeback_merged_ready = writeback_pop;
+            assign writeback_valid = writeback_merged_valid;
+            assign writeback_from_b = writeback_merged_from_b;
+            assign writeback_out = writeback_merged_data;
+            assign writeback_stage_empty = 1'b1;
+        end
+    endgenerate
 
     assign writeback_bank = {COLUMN[0], writeback_from_b};
     assign writeback_last = writeback_out[256];
     assign writeback_data = writeback_out[255:0];
-    assign writeback_empty = &writeback_bank_empty;
+    assign writeback_empty = (&writeback_bank_empty) & writeback_stage_empty;
 
 endmodule

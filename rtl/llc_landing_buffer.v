@@ -5,9 +5,10 @@
 // write pointer wait for the pop decision. Every beat that leaves, stored or
 // bypassed, returns one credit pulse in the next cycle.
 module llc_landing_buffer #(
-    parameter WIDTH  = 256,
-    parameter DEPTH  = 4,
-    parameter BYPASS = 0
+    parameter WIDTH        = 256,
+    parameter DEPTH        = 4,
+    parameter BYPASS       = 0,
+    parameter HEAD_CONTROL = 0
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -57,6 +58,36 @@ module llc_landing_buffer #(
             head = head | (storage[j*WIDTH +: WIDTH] & {WIDTH{read_pointer[j]}});
     end
 
+    // The top HEAD_CONTROL bits can take their own copy of the read pointer, so
+    // that they need not wait for the pointer net of the wide data.
+    wire [WIDTH-1:0] out_head;
+
+    generate
+        if (HEAD_CONTROL != 0) begin : control_copy
+            reg [DEPTH-1:0]        control_pointer;
+            reg [HEAD_CONTROL-1:0] control_head;
+            integer                k;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    control_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+                else if (pop)
+                    control_pointer <= {control_pointer[DEPTH-2:0], control_pointer[DEPTH-1]};
+            end
+
+            always @(*) begin
+                control_head = {HEAD_CONTROL{1'b0}};
+                for (k = 0; k < DEPTH; k = k + 1)
+                    control_head = control_head | (storage[k*WIDTH+WIDTH-HEAD_CONTROL +: HEAD_CONTROL] & {HEAD_CONTROL{control_pointer[k]}});
+            end
+
+            assign out_head = {control_head, head[WIDTH-HEAD_CONTROL-1:0]};
+        end else begin : shared_pointer
+            assign out_head = head;
+        end
+    endgenerate
+
     assign empty = ~level[0];
     assign full = level[DEPTH-1];
 
@@ -64,10 +95,10 @@ module llc_landing_buffer #(
     generate
         if (BYPASS != 0) begin : pass
             assign out_valid = ~empty | in_valid;
-            assign out_data = empty ? in_data : head;
+            assign out_data = empty ? in_data : out_head;
         end else begin : hold
             assign out_valid = ~empty;
-            assign out_data = head;
+            assign out_data = out_head;
         end
     endgenerate
 

@@ -103,8 +103,9 @@ module llc_memory_side (
             wire unused_credit;
 
             // A bank's announced lines sit in its writeback buffers (at most 3)
-            // or in its column landing queue (parts of at most 2 lines), and
-            // the address leaves with the line's last beat, so 6 entries hold them
+            // or as beats in its column's landing and output queues (at most 4
+            // beats, of which at most 2 are last beats). The address leaves
+            // with the line's last beat, so 6 entries hold them.
             llc_landing_buffer #(
                 .WIDTH  (43),
                 .DEPTH  (6),
@@ -138,8 +139,9 @@ module llc_memory_side (
 
     // Join of lines with their addresses. The column of the next cycle is
     // chosen a cycle ahead into from_east, so the wide data mux sees only flops
-    // on its select. A column offers a line only when both its beats have
-    // landed, and the join stays with that column until the line's last beat.
+    // on its select. A column offers a first beat only when its second beat is
+    // sure to follow in the next cycle, and the join stays with that column
+    // until the line's last beat.
     localparam COPIES = 5;
 
     reg  [COPIES-1:0] from_east;

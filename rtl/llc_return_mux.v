@@ -1,10 +1,12 @@
 // Final return mux at the west edge and the rsp_ register.
 // The west column's stream arrives straight from its landing queues and the
 // east column's from its two-beat output queue, and the mux pops each of them
-// when it loads a beat. The source of the next cycle is chosen a cycle ahead into
-// select registers, so the wide data mux sees only flops on its select, and a
-// response keeps the output until its last beat. Otherwise the sources take
-// turns, west, east, then configuration.
+// when it takes a beat. The source of the next cycle is chosen a cycle ahead
+// into select registers, so the wide data mux sees only flops on its select,
+// and a response keeps the output until its last beat. Otherwise the sources
+// take turns, west, east, then configuration. A skid entry behind the rsp_
+// register lets the mux take a beat whenever the skid is empty, so rsp_ready
+// reaches only flops.
 module llc_return_mux (
     input  wire         clk,
     input  wire         reset,
@@ -65,10 +67,10 @@ module llc_return_mux (
 
     // Beat taken this cycle
     reg  rsp_full;
-    wire rsp_load = ~rsp_full | (port_open & rsp_ready);
-    wire take_west = rsp_load & select_west[0] & west_valid;
-    wire take_east = rsp_load & select_east[0] & east_valid;
-    wire take_config = rsp_load & select_config & config_full;
+    reg  skid_full;
+    wire take_west = ~skid_full & select_west[0] & west_valid;
+    wire take_east = ~skid_full & select_east[0] & east_valid;
+    wire take_config = ~skid_full & select_config & config_full;
     wire take = take_west | take_east | take_config;
     wire taken_last = (take_west & west_last) | (take_east & east_last) | take_config;
 
@@ -102,14 +104,11 @@ module llc_return_mux (
             config_full <= 1'b0;
             locked <= 1'b0;
             last_source <= 3'b100;
-            rsp_full <= 1'b0;
             select_config <= 1'b0;
         end else begin
             config_full <= config_next;
             locked <= locked_next;
             last_source <= last_next;
-            if (rsp_load)
-                rsp_full <= take;
             if (!locked_next)
                 select_config <= choose_config;
         end
@@ -161,21 +160,90 @@ module llc_return_mux (
     wire [7:0] next_id = ({8{select_west[0]}} & west_id) | ({8{select_east[0]}} & east_id) | ({8{select_config}} & config_held_id);
     wire       next_error = (select_west[0] & west_error) | (select_east[0] & east_error) | (select_config & config_held_error);
 
+    // Skid entry, written whenever a beat is taken while the rsp_ register is
+    // full. Its content counts only while skid_full is set.
+    reg  [1:0]   skid_kind;
+    reg  [7:0]   skid_id;
+    reg  [255:0] skid_data;
+    reg          skid_last;
+    reg          skid_error;
+    wire         skid_clk;
+
+    llc_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (take & rsp_full),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_kind <= next_kind;
+        skid_id <= next_id;
+        skid_data <= next_data;
+        skid_last <= taken_last;
+        skid_error <= next_error;
+    end
+
+    // Response register, loaded from the skid entry first
+    wire rsp_leave = rsp_full & port_open & rsp_ready;
+    wire rsp_open = ~rsp_full | rsp_leave;
+    wire skid_next = ~rsp_open & (skid_full | take);
     wire response_clk;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            rsp_full <= 1'b0;
+            skid_full <= 1'b0;
+        end else begin
+            rsp_full <= ~rsp_open | skid_full | take;
+            skid_full <= skid_next;
+        end
+    end
+
+    // The data quarters choose between skid, west and east with selects that
+    // are registered a cycle ahead, so the data of a hit passes no more gates
+    // than without the skid entry
+    reg [3:0] data_from_skid;
+    reg [3:0] data_from_west;
+    reg [3:0] data_from_east;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : data_copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    data_from_skid[c] <= 1'b0;
+                    data_from_west[c] <= 1'b1;
+                    data_from_east[c] <= 1'b0;
+                end else begin
+                    data_from_skid[c] <= skid_next;
+                    data_from_west[c] <= ~skid_next & (locked_next ? select_west[c+1] : choose_west);
+                    data_from_east[c] <= ~skid_next & (locked_next ? select_east[c+1] : choose_east);
+                end
+            end
+        end
+    endgenerate
+
+    reg [255:0] response_data;
+
+    always @(*) begin
+        for (q = 0; q < 4; q = q + 1)
+            response_data[64*q +: 64] = ({64{data_from_skid[q]}} & skid_data[64*q +: 64]) | ({64{data_from_west[q]}} & west_data[64*q +: 64]) | ({64{data_from_east[q]}} & east_data[64*q +: 64]);
+    end
 
     llc_clock_gate u_response_gate (
         .clk       (clk),
-        .enable    (take),
+        .enable    (rsp_open & (skid_full | take)),
         .scan_en   (scan_en),
         .gated_clk (response_clk)
     );
 
     always @(posedge response_clk) begin
-        rsp_kind <= next_kind;
-        rsp_id <= next_id;
-        rsp_data <= next_data;
-        rsp_last <= taken_last;
-        rsp_error <= next_error;
+        rsp_kind <= skid_full ? skid_kind : next_kind;
+        rsp_id <= skid_full ? skid_id : next_id;
+        rsp_data <= response_data;
+        rsp_last <= skid_full ? skid_last : taken_last;
+        rsp_error <= skid_full ? skid_error : next_error;
     end
 
 endmodule

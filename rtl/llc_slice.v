@@ -43,19 +43,22 @@ module llc_slice (
     wire       bank_rst_n;
     wire       sweep_active;
     wire [7:0] sweep_index;
-    wire       port_open;
+    wire       request_port_open;
+    wire       memory_port_open;
 
     llc_reset_control #(
-        .STRETCH_CYCLES (8)
+        .STRETCH_CYCLES (8),
+        .MEMORY_COPY    (1)
     ) u_reset (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .reset        (reset),
-        .reset_n_out  (bank_rst_n),
-        .sweep_active (sweep_active),
-        .sweep_index  (sweep_index),
-        .port_open    (port_open)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .reset             (reset),
+        .reset_n_out       (bank_rst_n),
+        .sweep_active      (sweep_active),
+        .sweep_index       (sweep_index),
+        .port_open         (request_port_open),
+        .memory_port_open  (memory_port_open)
     );
 
     // Bank ports, bank b in the b-th field
@@ -114,7 +117,7 @@ module llc_slice (
         .sweep_active      (sweep_active),
         .sweep_index       (sweep_index),
         .scan_en           (scan_en),
-        .port_open         (port_open),
+        .port_open         (request_port_open),
         .req_valid         (req_valid),
         .req_ready         (req_ready),
         .req_op            (req_op),
@@ -194,10 +197,12 @@ module llc_slice (
     wire         east_writeback_pop;
     wire         east_writeback_empty;
 
-    // West column, banks 0 and 1
+    // West column, banks 0 and 1. Its writeback lines are queued once before
+    // they cross the spine to the memory side.
     llc_column_interface #(
-        .COLUMN          (0),
-        .OUTPUT_REGISTER (0)
+        .COLUMN             (0),
+        .RESPONSE_REGISTER  (0),
+        .WRITEBACK_REGISTER (1)
     ) u_column_west (
         .clk                  (clk),
         .reset                (reset),
@@ -242,8 +247,9 @@ module llc_slice (
     // East column, banks 2 and 3. Its responses are queued once before they
     // cross the spine, so an east bank's first beat leaves in cycle 9.
     llc_column_interface #(
-        .COLUMN          (1),
-        .OUTPUT_REGISTER (1)
+        .COLUMN             (1),
+        .RESPONSE_REGISTER  (1),
+        .WRITEBACK_REGISTER (0)
     ) u_column_east (
         .clk                  (clk),
         .reset                (reset),
@@ -290,7 +296,7 @@ module llc_slice (
         .clk              (clk),
         .reset            (reset),
         .scan_en          (scan_en),
-        .port_open        (port_open),
+        .port_open        (request_port_open),
         .west_valid       (west_response_valid),
         .west_pending     (west_response_pending),
         .west_acknowledge (west_response_acknowledge),
@@ -326,7 +332,7 @@ module llc_slice (
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),
-        .port_open         (port_open),
+        .port_open         (memory_port_open),
         .miss_valid        (miss_valid),
         .miss_line         (miss_line),
         .miss_id           (miss_id),

@@ -55,7 +55,10 @@ module llc_control #(
     input  wire         writeback_idle
 );
 
-    wire         issue_valid_next;
+    wire         issue_pending_next;
+    wire         issue_allowed_next;
+    wire         header_offered;
+    wire         header_room;
     wire [7:0]   issue_set;
     wire [1:0]   issue_op;
     wire [41:0]  issue_line;
@@ -125,7 +128,10 @@ module llc_control #(
         .wr_valid             (wr_valid),
         .wr_data              (wr_data),
         .wr_credit            (wr_credit),
-        .issue_valid_next     (issue_valid_next),
+        .issue_pending_next   (issue_pending_next),
+        .issue_allowed_next   (issue_allowed_next),
+        .header_offered       (header_offered),
+        .header_room          (header_room),
         .issue_set            (issue_set),
         .issue_op             (issue_op),
         .issue_line           (issue_line),
@@ -182,7 +188,10 @@ module llc_control #(
         .sweep_active         (sweep_active),
         .sweep_index          (sweep_index),
         .scan_en              (scan_en),
-        .issue_valid_next     (issue_valid_next),
+        .issue_pending_next   (issue_pending_next),
+        .issue_allowed_next   (issue_allowed_next),
+        .header_offered       (header_offered),
+        .header_room          (header_room),
         .issue_set            (issue_set),
         .issue_op             (issue_op),
         .issue_line           (issue_line),

@@ -20,7 +20,10 @@ module llc_ingress (
     output reg  [255:0] wr_data,
     input  wire [3:0]   wr_credit,
 
-    output wire         issue_valid_next,
+    output wire         issue_pending_next,
+    output wire         issue_allowed_next,
+    output wire         header_offered,
+    output wire         header_room,
     output reg  [7:0]   issue_set,
     output wire [1:0]   issue_op,
     output wire [41:0]  issue_line,
@@ -63,12 +66,15 @@ module llc_ingress (
     wire         header_accept;
     wire         write_beat;
     wire [3:0]   write_bank;
-    wire [11:0]  write_credit_next;
-    wire [3:0]   write_credit_empty;
+    wire [11:0]  credit_needed;
+    (* keep *) wire [3:0] credit_short_plain;
+    (* keep *) wire [3:0] credit_short_returned;
+    wire [3:0]   credit_short;
     wire [3:0]   occupancy;
+    wire         queue_room;
     wire [3:0]   select;
     wire [7:0]   value;
-    wire         refused;
+    wire         select_unknown;
     wire         header_clk;
     wire         data_clk;
     wire [62:0]  issue_entry;
@@ -82,40 +88,44 @@ module llc_ingress (
     wire         parked_next;
     wire         flush_issued_next;
     wire [62:0]  issue_next_entry;
-    wire [3:0]   beat_credit_empty;
-    wire [3:0]   idle_credit_empty;
+    (* keep *) wire [7:0] issue_set_queued;
+    (* keep *) wire [7:0] issue_set_arriving;
 
     assign accept = req_valid & req_ready;
     assign header_accept = accept & req_last;
     assign write_beat = accept & (req_op == OP_WRITE);
     assign write_bank = 4'b0001 << req_addr[7:6];
 
-    // Ready for the next beat, whatever its bank
-    assign occupancy = tail - head;
-
+    // Write credits per bank. A counter takes an accepted beat one cycle late, from the
+    // registered bank of wr_valid, so that no request input reaches it. A credit coming back
+    // now crosses the spine, so it only selects between two compares, which are kept as nets
+    // for synthesis.
     generate
         for (g = 0; g < 4; g = g + 1) begin : write_credit_bank
-            assign write_credit_next[3*g +: 3] = write_credit[3*g +: 3] - {2'd0, write_beat & write_bank[g]} + {2'd0, wr_credit[g]};
-            assign beat_credit_empty[g] = (write_credit[3*g +: 3] + {2'd0, wr_credit[g]}) == 3'd1;
-            assign idle_credit_empty[g] = (write_credit[3*g +: 3] + {2'd0, wr_credit[g]}) == 3'd0;
-            assign write_credit_empty[g] = (write_beat & write_bank[g]) ? beat_credit_empty[g] : idle_credit_empty[g];
+            assign credit_needed[3*g +: 3] = 3'd1 + {2'd0, wr_valid[g]} + {2'd0, ready};
+            assign credit_short_plain[g] = write_credit[3*g +: 3] < credit_needed[3*g +: 3];
+            assign credit_short_returned[g] = (write_credit[3*g +: 3] + 3'd1) < credit_needed[3*g +: 3];
+            assign credit_short[g] = wr_credit[g] ? credit_short_returned[g] : credit_short_plain[g];
 
             always @(posedge clk) begin
                 if (reset)
                     write_credit[3*g +: 3] <= 3'd4;
                 else
-                    write_credit[3*g +: 3] <= write_credit_next[3*g +: 3];
+                    write_credit[3*g +: 3] <= write_credit[3*g +: 3] - {2'd0, wr_valid[g]} + {2'd0, wr_credit[g]};
             end
         end
     endgenerate
 
-    // The request port has only about half the cycle, so its inputs select between results
-    // that the queue state has ready.
+    // Ready from state alone. The request inputs arrive too late to be looked at, so while
+    // ready is high we assume that a header is taken now and that a beat goes to every bank.
+    assign occupancy = tail - head;
+    assign queue_room = ready ? (occupancy < 4'd7) : (occupancy < 4'd8);
+
     always @(posedge clk) begin
         if (reset)
             ready <= 1'b0;
         else
-            ready <= (header_accept ? (occupancy < 4'd7) : (occupancy < 4'd8)) & ~(|write_credit_empty);
+            ready <= queue_room & ~(|credit_short);
     end
 
     assign req_ready = ready & port_open;
@@ -139,10 +149,11 @@ module llc_ingress (
         wr_data <= req_data;
     end
 
-    // Configuration decode
+    // Configuration decode. A header keeps only whether its select is unknown, and a mask of
+    // zero is found when the header issues, which keeps the request port short.
     assign select = req_addr[3:0];
     assign value = req_data[7:0];
-    assign refused = (select > 4'd3) | ((select[3:1] == 3'd0) & (value == 8'd0));
+    assign select_unknown = |select[3:2];
 
     // Header queue
     llc_clock_gate u_header_gate (
@@ -153,7 +164,7 @@ module llc_ingress (
     );
 
     always @(posedge header_clk) begin
-        headers[tail[2:0]] <= {req_op, req_addr[47:6], req_id, select[1:0], refused, value};
+        headers[tail[2:0]] <= {req_op, req_addr[47:6], req_id, select[1:0], select_unknown, value};
     end
 
     assign issue_entry = headers[issue[2:0]];
@@ -163,9 +174,9 @@ module llc_ingress (
     assign issue_line = issue_entry[60:19];
     assign issue_id = issue_entry[18:11];
     assign issue_config_kind = issue_entry[10:9];
-    assign issue_config_refused = issue_entry[8];
+    assign issue_config_refused = issue_entry[8] | (~issue_entry[10] & (issue_entry[7:0] == 8'd0));
     assign issue_config_value = issue_entry[7:0];
-    assign issue_is_flush = (issue_op == OP_CONFIG) & (issue_config_kind == CONFIG_FLUSH) & ~issue_config_refused;
+    assign issue_is_flush = (issue_op == OP_CONFIG) & (issue_config_kind == CONFIG_FLUSH) & ~issue_entry[8];
     assign head_is_flush = (head_op == OP_CONFIG) & (head_config == {CONFIG_FLUSH, 1'b0});
 
     // Issue, replay and parking
@@ -176,7 +187,14 @@ module llc_ingress (
     assign issue_next = cancel ? head : issue_taken ? issue + 4'd1 : issue;
     assign parked_next = cancel | (parked & ~resource_back);
     assign flush_issued_next = (cancel | (commit & head_is_flush)) ? 1'b0 : (issue_taken & issue_is_flush) | flush_issued;
-    assign issue_valid_next = (issue_next != tail_next) & ~parked_next & ~flush_issued_next & ~flush_busy_next;
+    assign issue_pending_next = issue_next != tail;
+    assign issue_allowed_next = ~parked_next & ~flush_issued_next & ~flush_busy_next;
+
+    // The tag pipeline makes the next T0 choice with and without the header offered now, which
+    // selects last. A header taken now can always issue when issue is allowed, because the
+    // queue never holds more than 8.
+    assign header_offered = req_valid & req_last;
+    assign header_room = req_ready;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -204,14 +222,15 @@ module llc_ingress (
         end
     end
 
-    // Tag set of the next issue, for the tag macro address in T0
+    // Tag set of the next issue, for the tag macro address in T0. Both candidates are kept as
+    // nets, because synthesis sees no input delays and would otherwise move the arriving
+    // header deeper into the logic.
     assign issue_next_entry = headers[issue_next[2:0]];
+    assign issue_set_queued = issue_next_entry[28:21];
+    assign issue_set_arriving = (req_ready & (tail == issue_next)) ? req_addr[15:8] : issue_set_queued;
 
     always @(posedge clk) begin
-        if (header_accept & (tail == issue_next))
-            issue_set <= req_addr[15:8];
-        else
-            issue_set <= issue_next_entry[28:21];
+        issue_set <= header_offered ? issue_set_arriving : issue_set_queued;
     end
 
 endmodule

@@ -12,7 +12,10 @@ module llc_tag_pipeline (
     input  wire [7:0]   sweep_index,
     input  wire         scan_en,
 
-    input  wire         issue_valid_next,
+    input  wire         issue_pending_next,
+    input  wire         issue_allowed_next,
+    input  wire         header_offered,
+    input  wire         header_room,
     input  wire [7:0]   issue_set,
     input  wire [1:0]   issue_op,
     input  wire [41:0]  issue_line,
@@ -136,6 +139,9 @@ module llc_tag_pipeline (
     wire [3:0]   note_candidates_next;
     wire         note_waiting_next;
     reg  [1:0]   note_bank_next;
+    (* keep *) wire request_queued;
+    (* keep *) wire request_arriving;
+    (* keep *) wire request_next;
     wire         note_wins_next;
     wire         request_wins_next;
     wire         walk_wins_next;
@@ -835,9 +841,16 @@ module llc_tag_pipeline (
             note_bank_next = 2'd0;
     end
 
-    assign note_wins_next = ~near_tag_write & note_waiting_next & ((note_wait_next == 3'd3) | ~issue_valid_next);
-    assign request_wins_next = ~near_tag_write & issue_valid_next & ~note_wins_next;
-    assign walk_wins_next = ~near_tag_write & walk_valid_next & ~note_waiting_next & ~issue_valid_next;
+    // A request can issue next if one is queued or if the header offered now is taken.
+    // req_valid arrives late in the cycle, so it enters at the last gate. These nets are kept
+    // because synthesis sees no input delays and would otherwise move the port deeper.
+    assign request_queued = issue_pending_next & issue_allowed_next;
+    assign request_arriving = header_room & issue_allowed_next;
+    assign request_next = request_queued | (header_offered & request_arriving);
+
+    assign note_wins_next = ~near_tag_write & note_waiting_next & ((note_wait_next == 3'd3) | ~request_next);
+    assign request_wins_next = ~near_tag_write & request_next & ~note_wins_next;
+    assign walk_wins_next = ~near_tag_write & walk_valid_next & ~note_waiting_next & ~request_next;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -1,14 +1,16 @@
 Integration notes for the LLC slice
 ===================================
 
-The slice ``llc_slice`` is a hard macro of about 554.6 x 277.3 um, a 2:1
+The slice ``llc_slice`` is a hard macro of about 594.1 x 297.3 um, a 2:1
 rectangle that is wider than tall. A NoC router stop sits on its west side and
 one HBM pseudo-channel controller on its east side, and 192 slices take their
 clock from common taps. These notes give what chip integration and the two
 neighbours must provide. The ports and their protocol are given in the
 interface of the LLC slice, and the design behind them in the plan.
 
-The outline is the plan's estimate and is fixed at RTL freeze.
+The outline is that of the last placement of the slice (the run record
+"Congestion of the slice's spine") and moves by a few tenths of a um with each
+change of the RTL until it is fixed at RTL freeze.
 
 Pins and edges
 --------------
@@ -16,14 +18,14 @@ Pins and edges
 =======  ===============================================  =====  ====================================
 edge     pins                                             count  layers
 =======  ===============================================  =====  ====================================
-west     ``req_*``, ``rsp_*``, ``rst_n``, ``scan_*``      657    M4 and M6, on the spine's 71 um only
-east     ``mem_req_*``, ``mem_fill_*``, ``mem_wb_*``      612    M4 and M6, on the spine's 71 um only
+west     ``req_*``, ``rsp_*``, ``rst_n``, ``scan_*``      657    M4 and M6, on the spine's 95 um only
+east     ``mem_req_*``, ``mem_fill_*``, ``mem_wb_*``      612    M4 and M6, on the spine's 95 um only
 south    ``clk``, at the southwest corner                 1      M7
 north    none                                             0
 =======  ===============================================  =====  ====================================
 
-The spine is the horizontal band between the two rows of banks, from 103.1 um
-to 174.1 um above the south edge. Pins lie only there, because the banks below
+The spine is the horizontal band between the two rows of banks, from 101.0 um
+to 196.3 um above the south edge. Pins lie only there, because the banks below
 and above it leave only M7 to the top. Signals from the neighbours should reach
 the edges on M4 or M6 at the spine's height.
 
@@ -99,7 +101,10 @@ chains of one level are within 10% of each other in length. ``scan_en`` also
 enables every clock gate, so every flop shifts. While ``scan_en`` is high every
 ready and valid output is low, and the slice must be reset after scan before
 functional use. The top has 14 chains and each bank 5, which leaves the top's
-chains at about 1,300 flops by the count of the RTL.
+chains at 1,155 to 1,156 flops and the banks' at 1,078 to 1,079 in the last
+placements. Each chain is stitched by location and ends near its pins.
+``SDFHx1`` has only an inverted output, so a pattern leaves a chain of odd
+length inverted.
 
 Power
 -----
@@ -107,7 +112,7 @@ Power
 The slice has one power net, ``VDD``, and one ground net, ``VSS``. The top builds straps on M7, M8
 and M9 over the whole die, and each bank joins them through its supply pins on
 M6. The slice expects bump sites on M9 on a 50 um grid for each rail, with the
-``VDD`` and ``VSS`` sites offset by 25 um in x, about 55 sites for each rail on
+``VDD`` and ``VSS`` sites offset by 25 um in x, about 70 sites for each rail on
 this die. Each site should be a pad of about 16 um over the M9 straps, so that
 the current enters at several points. The static drop limit of 3% per rail is
 split 2% at the top and 1% in the banks. The macros alone draw about 146 mW (the

@@ -113,8 +113,8 @@ The two beats of one writeback are consecutive on ``mem_wb_*``.
 
 The controller must keep one order rule. For a miss request, it returns the
 data of every writeback to the same line that it accepted before that request.
-The slice in turn sends a miss only after every earlier writeback of that line
-from the same bank has been accepted.
+The slice in turn sends a miss only after every writeback that the same bank
+sent before it, of any line, has been accepted.
 
 Configuration registers
 -----------------------
@@ -208,8 +208,9 @@ fill buffer or writeback buffer        a request that finds none waits in the ba
 all allowed data ways reserved         the request waits until a fill completes
 eviction slot or command credit        a request that finds none waits at the ingress with every later
                                        request, nothing is refused
-ingress queue, write data queue        ``req_ready`` is low while the ingress queue holds 8 requests or any
-                                       bank has no write data credit left, whatever the offered request
+ingress queue, write data queue        ``req_ready`` depends on the slice's state alone, whatever the offered
+                                       request, and is low while it cannot take a header and a beat to every
+                                       bank, see Timing of a read hit and a write
 configuration against traffic          a mask applies to requests accepted after it, parity injection to
                                        the next tag write and back-pointer write after it
 configuration acknowledgement          order against other responses is free
@@ -247,42 +248,56 @@ Timing of a read hit and a write
 --------------------------------
 
 Cycle 0 is the cycle in which a request's last beat transfers. An uncontended
-read hit returns beat 0 in cycle 8 and beat 1 in cycle 9. The requirement is
-that beat 0 is on ``rsp_data`` no later than cycle 9. The other rows show where the
-request is, for orientation.
+read hit returns beat 0 in cycle 8 from a west bank (``u_bank0``, ``u_bank1``)
+and in cycle 9 from an east bank (``u_bank2``, ``u_bank3``), and beat 1 in the
+cycle after. The requirement is that beat 0 is on ``rsp_data`` no later than
+cycle 9. The other rows show where the request is, for orientation.
 
 ::
 
-   cycle               0   1   2   3   4   5   6   7   8   9
-   req_valid, ready    A
-   T0                      A
-   T1                          A
-   T2                              A
-   cmd_valid (bank)                    A
-   B1                                      A
-   data macro output                           A0  A1
-   rd_valid (bank)                                 A0  A1
-   rsp_valid                                           A0  A1
+   cycle                   0   1   2   3   4   5   6   7   8   9   10
+   req_valid, ready        A
+   T0                          A
+   T1                              A
+   T2                                  A
+   cmd_valid (bank)                        A
+   B1                                          A
+   data macro output                               A0  A1
+   rd_valid (bank)                                     A0  A1
+   rsp_valid, west bank                                    A0  A1
+   rsp_valid, east bank                                        A0  A1
 
 An uncontended write that hits its line takes its two beats in cycles -1 and
-0, writes the data pair in cycles 6 and 7, and is acknowledged on ``rsp_`` in
-cycle 9. A write that misses its line is acknowledged in cycle 11. The beats
-reach the bank's write data queue before the command does. As for the read,
-only the outcome is required, and the rows show where the request is.
+0, writes the data pair in cycles 5 and 6, and is acknowledged on ``rsp_`` in
+cycle 9 from a west bank and in cycle 10 from an east bank. A write that
+misses its line is acknowledged in cycle 11 or 12. The beats reach the bank's
+write data queue before the command's B1. As for the read, only the outcome is
+required, and the rows show where the request is.
 
 ::
 
-   cycle             -1   0   1   2   3   4   5   6   7   8   9   10
-   req_valid, ready   W0  W1
-   wr_valid (bank)                W0  W1
-   T0                         W
-   T1                             W
-   T2                                 W
-   cmd_valid (bank)                       W
-   B1                                         W
-   data pair write                                W0  W1
-   rd_valid (bank)                                        W
-   rsp_valid                                                  W
+   cycle               -1   0   1   2   3   4   5   6   7   8   9   10
+   req_valid, ready    W0  W1
+   wr_valid (bank)             W0  W1
+   T0                          W
+   T1                              W
+   T2                                  W
+   cmd_valid (bank)                        W
+   B1                                          W
+   data pair write                             W0  W1
+   rd_valid (bank)                                         W
+   rsp_valid, west bank                                        W
+   rsp_valid, east bank                                            W
+
+``req_ready`` comes from a flop and is computed from the slice's state alone.
+While it is high, the slice assumes that a header and a beat to every bank
+arrive in this cycle. It is high in the next cycle only if the ingress queue
+then still has room (fewer than 7 queued headers while ``req_ready`` is high,
+fewer than 8 while it is low) and every bank has enough write data credit for
+the beat that its counter has not yet taken, for a beat in this cycle if
+``req_ready`` is high, and for one more. ``req_ready`` can therefore drop for a
+cycle while the queue holds 7 headers or a bank is down to one or two credits,
+also under a stream of reads.
 
 Response time
 -------------
@@ -294,8 +309,8 @@ requester sets ``rsp_ready``. Responses held back on ``rsp_`` use up the
 banks' response credits, and a bank without them takes no command, so one slow
 port can hold every request.
 
-The shortest times follow from the pipeline. A read hit takes 8 cycles to its
-first beat, as above. A flush walks at least 256 passes of 3 cycles each, so an
+The shortest times follow from the pipeline. A read hit takes 8 or 9 cycles to
+its first beat, as above. A flush walks at least 256 passes of 3 cycles each, so an
 empty cache takes at least 768 cycles. Every sector that the walk evicts takes
 at least six more T0 cycles (a second pass over its set, its tag write and its
 four ``invalidated`` notes), so a flush of all 2,048 sectors takes at least
@@ -319,16 +334,20 @@ The edges are exact. Number them so that edge 0 is the last edge at which
 =================================  ==========  ==========
 event                              slice       bank
 =================================  ==========  ==========
-internal reset high after edges    0 to 8      1 to 9
-flops cleared at edges             1 to 9      2 to 10
-sweep runs after edges             9 to 264    10 to 265
-no transfer at edges               1 to 265    2 to 266
-first edge that may transfer       266         267
+internal reset high after edges    0 to 8      2 to 10
+flops cleared at edges             1 to 9      3 to 11
+sweep runs after edges             9 to 264    11 to 266
+no transfer at edges               1 to 265    3 to 267
+first edge that may transfer       266         268
 =================================  ==========  ==========
 
 So a single low sample is enough, and a request offered after edge 265 is
 accepted at edge 266, with ``req_ready`` and ``mem_fill_ready`` high in that
 cycle. A low sample during the stretch or the sweep starts the count again.
+The bank runs two edges behind the top, because it captures the top's
+registered reset in a port flop and registers it once more. No command can
+reach a bank before its edge 268, since the first request is accepted at edge
+266 and its command leaves T2 three cycles later.
 
 The requester and the controller must be reset together with the slice, at the
 same edge, because no transaction from before a reset is answered afterwards.
@@ -340,14 +359,18 @@ functional use.
 Bank ports
 ----------
 
-The bank is driven by the top alone. Every bank input is captured by a flop or
-a macro, and every bank output comes from a flop.
+The bank is driven by the top alone. Every bank input is captured by a plain
+flop without reset, and every bank output comes from a flop. The one
+exception is ``cmd_set``, which the back-pointer macro also takes straight from
+the port in a B0 slot reserved for the port. Because the input flops have no
+reset, the top must keep every valid and credit toward a bank low while that
+bank is in reset or sweep, which its own reset and sweep guarantee.
 
 =========================  =========  =====  ================================================
 port                       direction  width  meaning
 =========================  =========  =====  ================================================
 ``clk``                    in         1      clock
-``rst_n``                  in         1      the top's registered reset, registered again here
+``rst_n``                  in         1      the top's registered reset, captured and registered again
 ``scan_en``                in         1      scan shift
 ``scan_in``, ``scan_out``  in, out    5      chain ends
 ``cmd_valid``              in         1      a command, which always has a queue entry
@@ -408,8 +431,10 @@ the old tag with the line's C2, C1 and bank. A ``config`` command always
 carries the current data-way mask, also when it only sets the injection.
 
 The bank keeps the order of commands that meet. A command waits behind every
-older waiting command of its set that has the same owner or the same line, and
-a waiting replace holds back every later command of its tag set. A command to a
+older waiting command of its set that has the same owner or the same line. A
+waiting ``invalidate``, ``invalidate discard`` or ``replace`` whose invalidate
+part has not run yet also holds back every later command of its tag set, that
+is of the same ``cmd_set`` and the same C2 (``cmd_owner[4:3]``). A command to a
 line with a pending fill waits until the fill is installed, or, for a fill that
 an invalidation marked, until the fill has completed and returned its data.
 Otherwise commands may pass one that waits. Responses of one line leave on

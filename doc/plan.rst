@@ -82,7 +82,8 @@ bank instances. Vectors over banks are flattened, bank b in the b-th field.
 ================================  ==============================================================================
 module                            job and submodules
 ================================  ==============================================================================
-``llc_reset_control``             reset register with an 8-cycle stretch, sweep counter, port enable
+``llc_reset_control``             reset register with an 8-cycle stretch, sweep counter, and two open registers,
+                                  one for each die edge
 ``llc_control``                   wrapper of the control units below
 ``llc_ingress``                   header queue of 8 requests, write data to the banks, configuration decode
 ``llc_tag_pipeline``              T0 to T2, forwarding, commit, command registers, configuration registers,
@@ -90,11 +91,13 @@ module                            job and submodules
 ``llc_eviction_sequencer``        4 eviction slots, note attribution, flush walk
 ``llc_note_queue`` (four)         one 4-entry note queue per bank
 ``llc_column_interface`` (two)    write data and fill taps, ``rd_`` landing queues (``llc_landing_buffer``),
-                                  first response and writeback mux (``llc_stream_merge``)
-``llc_return_mux``                west-edge landing of both column streams, configuration acknowledgement
-                                  register, ``rsp_`` register
-``llc_memory_side``               fill register, writeback address queues, writeback line landing and join,
-                                  ``mem_wb_`` register, one ``llc_miss_queue`` per bank, ``mem_req_`` register
+                                  first response and writeback mux (``llc_stream_merge``), and a 2-beat output
+                                  queue on the stream that crosses the spine (east responses, west writebacks)
+``llc_return_mux``                final return mux, configuration acknowledgement register, ``rsp_`` register
+                                  with a skid entry
+``llc_memory_side``               fill register, writeback address queues, join of writeback lines,
+                                  ``mem_wb_`` register with a skid entry, one ``llc_miss_queue`` per bank,
+                                  ``mem_req_`` register
 ================================  ==============================================================================
 
 The bank ``llc_bank`` is built from these modules.
@@ -102,10 +105,11 @@ The bank ``llc_bank`` is built from these modules.
 ================================  ==============================================================================
 module                            job
 ================================  ==============================================================================
-``llc_reset_control``             the top's reset registered once more, no stretch, own sweep counter
-``llc_bank_control``              issue, B1 match and outcome, B2 and B3, back-pointer write, response beats,
-                                  with ``llc_bank_command_queue``, ``llc_bank_retry_queue``,
-                                  ``llc_bank_lookup`` and ``llc_bank_victim``
+``llc_reset_control``             the top's reset after the port flop, registered once more, no stretch, own
+                                  sweep counter
+``llc_bank_control``              port register, issue, B1 match and outcome, B2 and B3, back-pointer write,
+                                  response beats, with ``llc_bank_command_queue``,
+                                  ``llc_bank_retry_queue``, ``llc_bank_lookup`` and ``llc_bank_victim``
 ``llc_bank_data_array``           four pairs of data macros and the one-hot read select
 ``llc_bank_fill_buffers``         ``LINE_BUFFERS`` fill buffers with their line and owner checks
 ``llc_bank_writeback_buffers``    ``LINE_BUFFERS`` writeback buffers, sent in allocation order
@@ -149,12 +153,19 @@ Writes
 
 The ingress sends each beat of a write to its bank's write data queue in the
 cycle after it is accepted, and the header enters the ingress queue with the
-last beat. ``req_ready`` is a flop and cannot look at the address, so it is
-high only when the ingress queue has room and every bank has at least one write
-data credit left. Data lines and write commands reach a bank in the same order,
-and the bank pairs them in order, whichever side arrives first. A write hit
-overwrites the line and sets dirty. A write miss allocates like a line miss but
-needs no fill, because a write always carries the whole line. It reads a dirty
+last beat. ``req_ready`` is a flop and is computed from state alone, because
+the request inputs arrive too late in the cycle to be looked at. While it is
+high it assumes that a header and a beat to every bank arrive in this cycle,
+so it needs room for them in the ingress queue and in every bank's write
+credits, and it can drop for a cycle under a stream of reads. The interface of
+the LLC slice gives the exact rule in section Timing of a read hit and a
+write. The write credit counters take each beat one cycle after its
+acceptance, from the registered bank of ``wr_valid``.
+
+Data lines and write commands reach a bank in the same order, and the bank
+pairs them in order, whichever side arrives first. A write hit overwrites the
+line and sets dirty. A write miss allocates like a line miss but needs no fill,
+because a write always carries the whole line. It reads a dirty
 victim out first and writes the new line in the two cycles after, so it takes
 two issue slots. Each write is acknowledged by one response beat after the
 array write.
@@ -201,8 +212,9 @@ takes effect when that command passes B1. A bank's waiting commands that pass
 B1 later use the new mask too, also the older ones. Parity injection (select 3)
 also sends ``config`` to every bank, carrying the current data-way mask. A mask
 of zero is refused with an error acknowledgement and the old mask is kept, and
-a refused request only takes an acknowledgement. A bank ignores a data-way mask
-of zero, so that a line miss always has a way to take.
+a refused request only takes an acknowledgement. The refusal of a zero mask or
+an unknown select is decided when its header issues from the ingress. A bank
+ignores a data-way mask of zero, so that a line miss always has a way to take.
 
 A flush holds every younger request at the ingress. The eviction sequencer
 then walks the 256 tag sets through T0, one pass at a time. Each pass evicts
@@ -223,21 +235,33 @@ The tag pipeline handles requests, notes and flush passes in one stream.
 =====  =========================================================================================
 stage  work
 =====  =========================================================================================
-T0     pick a note, a flush pass or the ingress head, and read all tag and state macros
-T1     check tag parity, compare tags, form the hit vector, register all 8 tags, counts and PLRU,
-       and register the commit conditions
-T2     forward from the two previous T2 results, run the replacement loop, commit or cancel,
-       write the state macros, load the command registers
+T0     take the operation chosen in the cycle before, read all tag and state macros
+T1     check tag parity, compare tags, forward from the two previous T2 results, register all 8
+       tags, counts and PLRU, 8 match bits and the commit conditions
+T2     hit from the registered match bits, replacement loop, commit or cancel, write the state
+       macros, load the command registers
 =====  =========================================================================================
 
 The state macros are written at the end of T2 from the loop's result. The tag
 macros are written one cycle later from a register, and T0 reads nothing in
 that cycle. With these timings, an operation in T2 has missed exactly the
-writes of the two T2 cycles before it, and it takes those from forwarding
-registers. Forwarding covers tag, valid, count and PLRU state. A younger lookup
-that matches a sector just allocated therefore hits it, and a younger hit on a
-way just replaced becomes a miss. A forwarded tag is taken as written, so an
-injected parity error shows at the first lookup that reads the macro.
+writes of the two T2 cycles before it. We forward them at the end of T1, so
+that T2 starts from registers that already hold the forwarded state and its
+hit is the OR of eight registered match bits. The nearer result is that of
+the operation in T2 in the same cycle, which reaches its registers at this
+edge, and the farther one is the operation before it, held in the f1
+registers. Forwarding covers tag, valid, count and PLRU state. A younger
+lookup that matches a sector just allocated therefore hits it, and a younger
+hit on a way just replaced becomes a miss. A forwarded tag is taken as
+written, so an injected parity error shows at the first lookup that reads the
+macro.
+
+T0's choice is made one cycle early from the next state of the note queues,
+the ingress, the flush walk and the tag write, and held in one-hot registers,
+so that only a one-hot mux stands in front of the macro address. Each note
+queue keeps its head's tag set in a register, and the ingress keeps the tag
+set of the next request in one. ``req_valid`` enters the choice at its last
+gate. The initialization sweep overrides the choice in its own cycle.
 
 Inside T1, T2 and the forwarding registers a count is a 4-bit thermometer code
 (count 2 is ``0011``), so that finding the emptiest way takes one gate per way.
@@ -248,8 +272,7 @@ whenever no request is offered, which includes the time a request waits at the
 ingress head. A note that has waited three cycles takes the next T0 cycle that
 no tag write holds. The tag writes of requests already in the pipeline can
 hold T0 for three more cycles, so requests keep notes out of T0 for at most
-six cycles in a row. The four note queues
-are served round-robin. A flush pass takes T0 only when no note waits, and no
+six cycles in a row, which is also the longest wait seen in simulation. The four note queues are served round-robin. A flush pass takes T0 only when no note waits, and no
 request issues during a flush.
 
 Commit conditions
@@ -261,15 +284,15 @@ because the credit counters are too far from the loop. T1 registers two
 conditions, one for a hit (a credit in the request's bank) and one for a miss
 (a credit in every bank and a free slot). Both are computed after subtracting
 what the operation in T2 of the same cycle may take. T2 picks the hit or the
-miss condition after forwarding. Between T1 and T2 credits and slots can only
+miss condition by its hit, which already includes forwarding. Between T1 and T2 credits and slots can only
 come back, so the registered condition is never too optimistic. This closes two
 cases of the second review, where two requests took the last slot and where a
 hit turned into a miss after its check.
 
 The subtraction is coarse. A request or a flush pass in T2 is taken to use a
 credit in every bank and a slot, although a hit uses one credit in one bank.
-T1 cannot know in time whether the operation in T2 hits, because that is
-decided by forwarding late in T2. The cost is a cancel and a replay of a few
+T1 cannot know in time whether the operation in T2 hits and commits, because
+T2 decides that in the same cycle. The cost is a cancel and a replay of a few
 cycles when a bank is down to its last credit or only one slot is free.
 
 A configuration that sends ``config`` (data-way mask or parity injection) needs
@@ -294,14 +317,23 @@ configuration. Notes and flush passes in T0 and T1 are not cancelled.
 Bank pipeline
 -------------
 
-=====  =================  =============================================================================
-stage  hit cycle          work
-=====  =================  =============================================================================
-B0     4                  issue choice, input flops capture the command, back-pointer macro reads the set
-B1     5                  owner match over 8 back-pointers with parity, line hit or miss, data-way victim,
-                          outcome, back-pointer write register, data macro address
-B2     6, 7               data pair read or write, beat 0 then beat 1, ``rd_`` output register
-=====  =================  =============================================================================
+=====  =========  ==================================================================================
+stage  hit cycle  work
+=====  =========  ==================================================================================
+B0     4          issue choice, port register captures the command, back-pointer macro reads the set,
+                  set decode and forward compare registered for B1
+B1     5          owner match over 8 back-pointers with parity, line hit or miss, data-way victim,
+                  outcome, back-pointer write registered, data pair enable and address for beat 0
+B2     6          data pair access for beat 1, beat 0 into the ``rd_`` register
+B3     7          beat 1 into the ``rd_`` register
+=====  =========  ==================================================================================
+
+Every bank input is captured first by a plain flop without reset. The command
+lands in the port register, the credits in their own flops, and ``wr_data``
+and ``fill_data`` behind clock gates enabled by their valid pins. The
+back-pointer macro is the one exception, because it can take ``cmd_set``
+straight from the port, as below. The input flops rely on the top's outputs
+to the bank being low while the bank is in reset.
 
 B0 issues one operation at most every second cycle, because the data pair is
 busy for two. A write miss holds B0 for two more cycles. The choice is made in
@@ -310,22 +342,40 @@ this order.
 1. A fill buffer whose two beats are complete, which needs 2 response credits.
 2. The oldest retry queue entry that may be tried again.
 3. The head of the command queue.
-4. A command arriving at the port while the command queue is empty, which
-   bypasses the queue.
+4. The command in the port register, when the command queue is empty.
 
 Every command needs at least 2 response credits and at most one note held in
 the note buffer, and one from the queue or the port also needs a free retry
-entry. The back-pointer macro reads the set of whichever source would be
-chosen, so when the bank is idle it takes its read address straight from
-``cmd_set`` at the port and the row is ready in B1 of the next cycle.
-``cmd_credit`` pulses when a command leaves the queue or bypasses it, not when
-it completes.
+entry. While nothing waits, the next B0 slot is reserved for the port (flop
+``bypass_reserved``). A command that arrives in that slot issues from the port
+at once, and the back-pointer macro takes its read address straight from
+``cmd_set``, so the row is ready in B1 of the next cycle. Otherwise the macro
+reads the set of the source that waits, chosen from flops. The reserved slot
+belongs to the port alone, so another source that becomes ready in it waits
+one cycle, and the second of two back-to-back commands to one bank after a
+bypass also waits one more cycle. We accept this so that the macro's address
+select is a flop. ``cmd_credit`` pulses when a command leaves the queue,
+issues from the port register or bypasses the queue, not when it completes.
+For a bypassed command the pulse comes in the cycle after its B1.
 
-B1 registers its back-pointer write, which reaches the macro in the next cycle.
-A read in that cycle returns the old row, so the next B1 merges the written
-bytes when its set is the same. The data-way round-robin pointer of the set is
-read in B0 into a register and updated in the cycle after B1, with the same
-forwarding.
+B1 drives each data pair's enable, write and way bit from the hit bits of that
+pair's own two ways, or from the round-robin pair on a miss, so exactly one
+pair is enabled per pass and the macro inputs do not wait for the encoded hit
+way. The one-hot set decode and the forward compare for B1 are registered in
+B0 from the back-pointer read address. The fill buffer and retry queue match
+vectors stay in B1, because ``cmd_line`` reaches the bank only at about 65% of
+the period and cannot be compared in B0.
+
+B1 registers its outcome as the target way and a few enables, and the
+back-pointer write mask and bytes are formed from those registers in the next
+cycle, when the write reaches the macro. The next pass reads the macro at that
+same edge and gets the old row, so its B1 merges the written bytes when its
+set is the same. Because passes are at least two cycles apart, this one
+registered write is the only one that a B1 can miss. The data-way
+round-robin pointer of the set is read in B1 and written only when it
+advances. The response credit counter takes B1's use one cycle later through
+a pending register, and B0 subtracts the pending use itself, so it sees the
+same count as if the counter had been updated in B1.
 
 A complete fill writes the pair in two cycles and sends its two beats to
 ``rd_`` from the fill buffer. A marked fill sends its beats without the write.
@@ -336,12 +386,12 @@ for response credits. Beats of one response or one writeback are never
 interleaved with another of the same kind.
 
 =========================================  ==========================================
-operation                                  ``rd_`` beats, cycles after the command
+operation                                  ``rd_`` beats, cycles after ``cmd_``
 =========================================  ==========================================
 read hit                                   3 and 4
 write hit (acknowledgement)                4
 write miss (acknowledgement)               6
-fill (after its second beat on ``fill_``)  4 and 5
+fill (after its second beat on ``fill_``)  5 and 6
 =========================================  ==========================================
 
 Replace
@@ -397,86 +447,138 @@ command are paired in order, and the side that comes first takes the lowest
 free slot and queues its number for the other side. Waiting writes can be
 passed, so slots free out of order. Both credits of a slot therefore go back,
 as two pulses, only after the slot is free, and the top's 4 write credits per
-bank never let a third line in.
+bank never let a third line in. A beat reaches the queue one cycle after it
+arrives on ``wr_``, which is still before the B1 of its write.
 
 Queues and credits
 ------------------
 
-Every crossing between units that are far apart runs under credits, so no ready
-signal makes a round trip along the spine. A landing queue always writes an
-arriving beat into its entry and returns one credit pulse in the cycle after a
-beat leaves, stored or bypassed.
+Every crossing between units that are far apart runs under credits, or is
+popped from a queue that is registered before the spine, so that a ready or pop
+crossing the spine reaches only a counter or the pointers of a queue. A landing
+queue always writes an arriving
+beat into its entry and returns one credit pulse in the cycle after a beat
+leaves, stored or bypassed.
 
-=====================================  =======  ================================================
-loop                                   credits  landing
-=====================================  =======  ================================================
-commands, top to each bank             4        command queue of 4 in the bank
-write data, top to each bank           4        write data queue of 2 lines in the bank
-response beats, bank to its column     6        6-beat queue with bypass in the column interface
-writeback beats, bank to its column    2        2-beat queue in the column interface
+=====================================  =======  =====================================================
+loop                                   credits  storage
+=====================================  =======  =====================================================
+commands, top to each bank             4        port register and command queue of 4 in the bank
+write data, top to each bank           4 beats  write data queue of 2 lines in the bank
+response beats, bank to its column     6        6-beat landing queue with bypass in the column interface
+writeback beats, bank to its column    2        2-beat landing queue in the column interface
 notes, bank to the top                 4        note queue of 4 per bank in ``llc_control``
-column responses to the return mux     2        2-beat queue with bypass at the west edge
-column writebacks to the memory side   2        2-beat queue at the east edge
-=====================================  =======  ================================================
+=====================================  =======  =====================================================
+
+The two column streams that cross the spine start at a flop. The east column
+puts its merged responses into a 2-beat output queue, and the west column does
+the same with its merged writeback lines. Each output queue takes a beat only
+while it has room before the pop, so the pop that comes back across the spine
+reaches only its pointers. The other two streams, west responses and east
+writebacks, are short, and the return mux and the memory side pop those
+columns' landing queues directly. The column streams carry whole responses
+and whole writeback lines, and the two banks of a column take turns.
+
+=====================================  ===========================================================
+queue or register                      size
+=====================================  ===========================================================
+east column response output queue      2 beats
+west column writeback output queue     2 beats
+``rsp_`` port                          register and one skid entry, 2 beats
+``mem_wb_`` port                       register and one skid entry, 2 beats
+miss queue                             3 misses per bank
+writeback address queue                6 lines per bank
+open register                          two, one at each die edge
+=====================================  ===========================================================
 
 The six response credits cover the loop from B1, where a read takes two, to
 the return of its second credit, so one bank alone streams a beat every cycle.
-``rd_credit_response`` goes into the counter without an input register to keep
-that loop short. The column streams carry whole responses and whole writeback
-lines, and the two banks of a column take turns.
+``rd_credit_response`` is registered at the bank like every input, and B0
+already counts a credit while it sits in that register, so the register adds
+no cycle to the loop. The credits cover the landing queues only. The
+``rsp_`` register and its skid entry hold up to two more beats, which lets
+``rsp_ready`` reach flops only.
+
+The open registers hold the state that gates every valid and ready output of
+the slice (section Reset and initialization). One flop cannot reach both die
+edges in time, so the west edge (``req_ready``, ``rsp_valid``) and the east
+edge (``mem_req_valid``, ``mem_fill_ready``, ``mem_wb_valid``) each have their
+own, loaded from the same next state.
 
 The bank has ``LINE_BUFFERS`` fill buffers and as many writeback buffers,
 planned 2 and allowed 1 to 3. Fill beats for a buffer number of
 ``LINE_BUFFERS`` or more are ignored.
 
 The control sends miss and writeback events to the memory side without a
-ready, in the order of each bank's notes. The memory side holds them in a miss
-queue of 3 and a writeback address queue of 8 per bank. A bank has at most
-``LINE_BUFFERS`` misses outstanding, and a bank's announced writebacks sit in
-its writeback buffers, its column landing queue, the east landing queue or the
-port register, at most 5 lines with ``LINE_BUFFERS`` at 3. A writeback line
-starts on ``mem_wb_*`` only when both its beats have landed, so its beats leave
-back to back unless ``mem_wb_ready`` is low. The banks take turns on
-``mem_req_*``. A fill reaches the bank's ``fill_`` port 2 cycles after
+ready, in the order of each bank's notes. A bank has at most ``LINE_BUFFERS``
+misses outstanding, so its miss queue of 3 never overflows. A writeback
+address leaves its queue with the line's last beat. Until then the line sits
+in the bank's writeback buffers (at most 3 lines with ``LINE_BUFFERS`` at 3)
+or as beats in its column's landing and output queues (at most 4 beats, of
+which at most 2 are last beats), so 6 entries per bank are enough. A writeback
+line starts toward ``mem_wb_*`` only when both its beats have landed, so its
+beats leave back to back unless ``mem_wb_ready`` is low. The banks take turns
+on ``mem_req_*``. A fill reaches the bank's ``fill_`` port 2 cycles after
 ``mem_fill_*`` takes it, and write data reaches the bank one cycle after the
 control's ``wr_`` register.
 
 The return mux lets the sources take turns, west, east, then configuration, and
-never splits a response. ``config_ready`` is high while its one-entry register
-is empty. A response's second beat can reach ``rsp_`` a cycle late, but nothing
-is placed between the two beats.
+never splits a response. It chooses the source of the next cycle one cycle
+ahead, into duplicated select flops that drive at most 64 data bits each, and
+the memory side's join of writeback lines does the same. This can cost an idle
+cycle, never a beat. ``config_ready`` is high while the one-entry
+acknowledgement register is empty. A response's second beat can reach
+``rsp_`` a cycle late, but nothing is placed between the two beats.
 
 Hit schedule
 ------------
 
-The first beat of an uncontended read hit leaves in cycle 8 after acceptance,
-one cycle inside the required 9. The spare cycle is kept for a repeater stage
-on the spine if layout needs one.
+An uncontended read hit of a west bank (``u_bank0``, ``u_bank1``) sends its
+first beat in cycle 8 after acceptance, and one of an east bank (``u_bank2``,
+``u_bank3``) in cycle 9, at the required limit. The east banks' responses use
+the plan's spare cycle for the output queue that registers them before they
+cross the spine.
 
-=====  =======  ==========================================================================
-cycle  where    work
-=====  =======  ==========================================================================
-0      top      request accepted into the ingress queue
-1      T0       tag set to the 8 tag macros and both state macros
-2      T1       tag compare, hit vector and commit conditions registered
-3      T2       forwarding, replacement loop, commit, command register loaded
-4      B0       command crosses, bank input flops and back-pointer macro capture it
-5      B1       owner match, data way, data macro address
-6      B2       data macro read, ``rd_`` register
-7      top      landing bypass, first and final return mux, ``rsp_`` register
-8      port     beat 0 on ``rsp_data``, beat 1 follows in cycle 9
-=====  =======  ==========================================================================
+=====  ========  ======================================================================================
+cycle  where     work
+=====  ========  ======================================================================================
+0      top       request accepted into the ingress queue
+1      T0        tag set to the 8 tag macros and both state macros
+2      T1        tag compare, forwarding, match bits and commit conditions registered
+3      T2        hit, replacement loop, commit, command register loaded
+4      B0        command crosses the spine, the bank's port register captures it and the back-pointer
+                 macro reads ``cmd_set``
+5      B1        owner match, data way, data pair enable and address for beat 0
+6      B2        beat 0 out of the data pair into the ``rd_`` register, beat 1 read
+7      top       ``rd_`` beat 0 crosses into the column interface
+=====  ========  ======================================================================================
 
-Every partition port is driven by a flop and captured by a flop or a macro. The
-landing bypass and both mux stages share cycle 7, which is the longest top path
-of the hit.
+From cycle 7 on, the two columns differ.
+
+=====  ======================================================  ======================================================
+cycle  west bank                                               east bank
+=====  ======================================================  ======================================================
+7      landing bypass, first and final return mux, ``rsp_``    landing bypass, first mux, east output queue
+       register
+8      beat 0 on ``rsp_data``                                  beat crosses the spine, final return mux, ``rsp_``
+                                                               register
+9      beat 1 on ``rsp_data``                                  beat 0 on ``rsp_data``
+10                                                             beat 1 on ``rsp_data``
+=====  ======================================================  ======================================================
+
+Every partition port is driven by a flop and captured by a flop or a macro. In
+the west column the landing bypass and both mux stages share cycle 7, which is
+the longest top path of the hit. The east path could not do the same, because
+its responses would cross the spine between the column's merge and the return
+mux, as described in the run record of the spine's congestion.
 
 Consistency rules
 -----------------
 
 Four rules keep the state consistent. The first three come from the plan as
 reviewed, and the second review of the plan added the fourth and the waiting
-part of the third.
+part of the third. The hold of a whole tag set behind a waiting invalidate was
+added to the fourth when a fault was found by reasoning on the bank's RTL.
 
 1. Note attribution. A note from bank b about owner (set, way) refers to an old
    sector while an eviction slot holds that owner and bank b has not yet
@@ -502,12 +604,16 @@ part of the third.
    written back and read by the controller before the older read's miss went
    out.
 4. Retry order. A command waits behind every older waiting command of its data
-   set that has the same owner or the same line address. A waiting ``replace``
-   also holds back every later command of its tag set, because it carries the
-   new line's address and not the old one. A later read of a new sector in the
-   same way would otherwise pass the old sector's ``invalidate`` and return the
-   old line's data, and a read of a sector that moved to another way would pass
-   an older write and fetch stale memory.
+   set that has the same owner or the same line address. A waiting
+   ``invalidate``, ``invalidate discard`` or ``replace`` whose invalidate part
+   has not run yet also holds back every later command of its tag set (the same
+   C1 and C2) in that bank. The sector that it removes may come back in another
+   way before it has run, and a read of that copy would then match neither the
+   waiting owner nor, for a ``replace``, which carries the new line's address,
+   the waiting line. It would miss past the old dirty line and fetch stale
+   memory. Without the owner check, a later read of a new sector in the same
+   way would pass the old sector's ``invalidate`` and return the old line's
+   data.
 
 Because every command to a line with a pending fill waits, a write never lands
 before the fill and is never overwritten by it.
@@ -515,15 +621,15 @@ before the fill and is never overwritten by it.
 Stalls, forwarding and parking
 ------------------------------
 
-These are all the stalls and bypasses of the design, and the models check
-exactly these.
+These are all the stalls and bypasses of the design. Section Verification
+says where the models differ from them.
 
-- Forwarding into T2 from the two previous T2 results of the same tag set, for
-  tag, valid, count and PLRU.
+- Forwarding at the end of T1 from the two previous T2 results of the same tag
+  set, for tag, valid, count and PLRU, so that T2 starts from forwarded state.
 - A tag write holds T0 for the cycle after T2. The state macros are written at
   the end of T2 itself.
-- Forwarding into B1 from the previous B1's back-pointer write of the same data
-  set.
+- Forwarding into B1 from the previous pass's back-pointer write of the same
+  data set, which reaches the macro at the edge where B1's row is read.
 - A request that fails its commit condition is cancelled with the younger
   requests and the oldest waits at the ingress head.
 - Notes need no credit, never fail and are never cancelled. A note takes T0
@@ -533,7 +639,8 @@ exactly these.
 - Bank commands wait in the retry queue as listed under Retry queue.
 - A complete fill takes the data pair ahead of the next command.
 - B0 issues at most every second cycle, and a write miss holds it for two
-  more.
+  more. While nothing waits, the next B0 slot is reserved for the port, and a
+  source that becomes ready in it waits one cycle.
 - The memory side holds a miss while its bank has an earlier writeback
   pending (rule 2). The completion of a writeback reaches the miss queues one
   cycle late, which can only delay a miss, and a miss also waits while the
@@ -581,19 +688,26 @@ Reset and initialization
 
 ``rst_n`` is synchronous and active low. The top's reset control samples it on
 every edge and holds the internal ``reset`` high in the cycle after any low
-sample and for eight more cycles. Each bank registers the top's reset once
-more, so the bank enters and leaves reset one cycle after the top. Both levels
-are then in reset together for at least eight cycles, which is what clears a
-credit or note that was in flight between them when reset arrived.
+sample and for eight more cycles. It passes its registered reset to the banks.
+Each bank captures it in a port flop, like every bank input, and registers it
+once more in its own reset control, without stretch. The bank therefore enters
+and leaves reset two cycles after the top, and both levels are in reset
+together for seven cycles. That is what clears a credit or note that was in
+flight between them when reset arrived. The cycle-level model needs only one
+such cycle, so seven keep a margin.
 
-After reset each level runs an initialization sweep of 256 cycles, one row a
-cycle. The top writes the tag macros invalid with good parity and clears counts
-and PLRU. The bank clears its back-pointers and runs the same 256 cycles, so it
-finishes one cycle after the top. Every ready and valid output is the AND of
-its flop with the inverse of the reset and sweep state and with the inverse of
-``scan_en``. No port therefore completes a transfer from the edge after the low
-sample until the sweep has ended. The exact edges are given in the interface of
-the LLC slice, section Reset and scan.
+After reset each level runs an initialization sweep of 256 cycles. The top
+writes the tag macros invalid with good parity and clears counts and PLRU, one
+row a cycle. The bank clears its 64 back-pointer rows, each four times, in the
+same 256 cycles, so it finishes two cycles after the top. Every ready and valid
+output is the AND of its flop with an open register and with the inverse of
+``scan_en``. An open register is cleared by every low sample of ``rst_n`` and
+set at the end of the sweep, and the top has two of them, one for each die
+edge. No port therefore completes a transfer from the edge after the low
+sample until the sweep has ended. The bank's ``rd_`` and ``note_`` valids and
+its credits are gated in the same way by the bank's own open register. The
+exact edges are given in the interface of the LLC slice, section Reset and
+scan.
 
 The requester and the controller must be reset together with the slice,
 because nothing from before a reset is answered afterwards.
@@ -601,21 +715,40 @@ because nothing from before a reset is answered afterwards.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (``SDFHx*``), put in by the project's own script after
-synthesis. Scan flops have no asynchronous reset, which is one reason the reset
-is synchronous. Chains are stitched by location, hold at most 1,500 flops each
-and are balanced within 10% per level. The top has 14 chains and each bank 5,
-each chain on its own ``scan_in`` and ``scan_out`` bit, so both ports are 34
-bits wide. Bits 0 to 13 are the top's chains and bit 14 + 5b + k is chain k of
-bank b. Until the chains are stitched, the RTL drives ``scan_out`` low.
+Every flop is a scan flop (``SDFHx1``), swapped in by the project's own script
+at the floorplan. Scan flops have no asynchronous reset, which is one reason
+the reset is synchronous. The top has 14 chains and each bank 5, each chain on
+its own ``scan_in`` and ``scan_out`` bit, so both ports are 34 bits wide. Bits
+0 to 13 are the top's chains and bit 14 + 5b + k is chain k of bank b. The RTL
+drives ``scan_out`` low, and the stitch script replaces that constant.
+
+Chains are stitched by location after global placement. The script orders a
+level's flops in a snake of 6 um columns across the short side of the core, up
+one column and down the next, and cuts the snake into chains whose lengths
+differ by one flop at most. Each chain ends at its end nearer its pins,
+because ``scan_out`` is timed in the functional mode, and no chain ends on a
+flop that samples ``rst_n``. ``SDFHx1`` has only ``QN``, so each flop shifts in
+the inverse of the one before it, and a pattern leaves a chain of odd length
+inverted. A chain holds at most 1,500 flops, and the chains of one level are
+within 10% of each other. At that limit the top's flops need at least 11
+chains, and its 14 leave room for the flops that the RTL has gained since
+run 16 and for those that repair may add.
+
+=======  ======  ======  =================  ======
+level    flops   chains  flops a chain      run
+=======  ======  ======  =================  ======
+bank     5,392   5       1,078 to 1,079     15
+top      16,173  14      1,155 to 1,156     13, 16
+=======  ======  ======  =================  ======
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate, so every flop shifts in scan. The shift clock is 10 ns. The slice
 must be reset after scan before functional use.
 
 Clock gates are ``llc_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. They
-sit on the fill, writeback and landing buffers, the write data queue and the
-wide pipeline registers, each with the load enable of its register group.
+sit on the fill, writeback and landing buffers, the write data queue, the
+bank's ``wr_data`` and ``fill_data`` input flops and the wide pipeline
+registers, each with the load enable of its register group.
 
 Floorplan
 ---------
@@ -636,13 +769,15 @@ Floorplan
 The die is a 2:1 rectangle. The four banks sit in two rows around a horizontal
 spine of top logic, and every bank faces the spine with its pin edge, so data
 flows west to east along the spine. The gap between the west and east bank of a
-row is a 12 um channel. The north banks are mirrored about x, so one abstract
-serves all four.
+row is a 12 um channel, and soft blockages keep global placement out of both
+channels, because logic placed there would reach the spine through the
+channel's mouth, where the spine's tracks are scarcest. The north banks are
+mirrored about x, so one abstract serves all four.
 
 In a bank the eight data macros stand upright along the outer edge as four
 pairs. The two macros of a pair are placed MY and R0, so that both pin columns
-face the channel between them, where that pair's address and data wiring meets. The band
-along the spine edge holds the command pipeline, the line buffers and the write
+face the channel between them, where that pair's address and data wiring
+meets. The band along the spine edge holds the command pipeline, the line buffers and the write
 data queue. The back-pointer macro lies (R90) in that band at the middle of the
 bank next to the ``cmd_`` pins, because it reads ``cmd_set`` straight from the
 port. The bank's pins are centred on its spine edge within 60% of its width.
@@ -652,8 +787,10 @@ west column interface under the west banks' pin spans, the tag and state macros
 with the T0 to T2 logic in the middle, the east column interface, and the
 memory side with the eviction sequencer. The tag macros lie (R90 and R270) in
 two rows of four with their pins facing the T1 logic between the rows, and the
-two state macros lie at the ends of those rows. Lying down, they block M4 over
-only 17.9 um of the spine's height, which is what sizes the spine.
+two state macros lie at the ends of those rows. Lying down, they block M1 to M4
+over 17.9 um of the spine's height along its middle third. Standing upright
+they would block 42 um, and moving the rows apart would lengthen the T0 address
+and T1 read paths.
 
 Pins of ``req_*``, ``rsp_*``, ``rst_n`` and ``scan_*`` are on the spine's west
 edge, and ``mem_*`` on its east edge. ``clk`` enters on the south edge at the
@@ -671,16 +808,17 @@ Clocking
 
 The clock comes from a tap common to the neighbouring slices and enters at
 the southwest corner, far from two of the banks. The top's trunk runs on M6 and
-M7 from the pin over ``u_bank0`` to the middle of the spine, about 420 um, and
-a balanced H then reaches the four bank clock pins (centred on each pin edge,
-about 180 um further) and the top's register groups.
+M7 from the pin over ``u_bank0`` to the middle of the spine, about 450 um on
+the outline below, and a balanced H then reaches the four bank clock pins
+(centred on each pin edge, about 200 um further) and the top's register
+groups.
 
 Each bank builds its own tree to one fixed latency of at most 300 ps, using the
 M5 wire estimate, and the top builds at most 240 ps to each bank clock pin. The
 top balances its own registers to the same total, so every register of the
 slice is clocked about 540 ps after the ``clk`` pin at SS. That leaves 50 ps
 under the 590 ps insertion limit, and skew across both levels must stay within
-100 ps. The farthest register, in ``u_bank3``, is about 830 um of wire from the
+100 ps. The farthest register, in ``u_bank3``, is about 890 um of wire from the
 pin, which is why the split was set before any tree was built. A clock tree
 trial of both levels checks it before RTL freeze.
 
@@ -691,74 +829,104 @@ must match.
 Sizes and margins
 -----------------
 
+Outlines and the spine are derived again at every floorplan from the netlist
+that it reads. The figures below are those of the last runs of each level,
+the bank's in run 15 (the run record "Bank placement with registered ports and
+scan chains") and the slice's in run 16 (the run record "Congestion of the
+slice's spine"). Run numbers are those of the table of runs.
+
 Bank outline
 ~~~~~~~~~~~~
 
 The bank core is sized for 54% utilization, counted as standard-cell plus macro
-area over core area at global placement. Macro sizes come from the kit's
-abstracts.
+area over core area at global placement. The floorplan's first step adds up
+the standard-cell area of the synthesized netlist, the growth of every flop
+into its scan twin and one port buffer per pin, adds the macros and divides by
+54%, with the tap cells' share of the rows taken off the target. Macro sizes
+come from the kit's abstracts.
 
 ===============================  =====================================================  ============
 item                             derivation                                             area (um2)
 ===============================  =====================================================  ============
 data macros                      8 x 16.72 x 84.0                                       11,235.8
 back-pointer macro               8.36 x 28.0                                            234.1
-scan flops (estimate)            6,100 x 0.3645 (``SDFHx1``, 1.35 x 0.27)                2,223
-other cells (estimate)           17,900 x 0.08                                          1,432
-core                             (11,470 + 3,660) / 0.54                                28,018
+core (run 15)                    from the netlist as above                              28,126
 ===============================  =====================================================  ============
 
-The cell area is an estimate from about 24,000 cells and a count of the bank's
-flops (write data queue 1,024, two fill and two writeback buffers 2,048, pair
-data registers 1,024, ports, queues and pipeline about 2,000). It is redone
-from the first synthesis. Rounded to whole rows and sites, the bank is
-271.3 x 103.1 um (382 rows), 27,980 um2 and 54.1%. The data macros take
-84.0 um of its height and leave a band of 19.1 um for the pipeline and the
-lying back-pointer macro (8.36 um tall). Across the width the eight data macros
-take 133.8 um and leave 137.5 um for the four pair channels and the gaps.
+The core's aspect follows from the slice. Two banks and the 12 um channel make
+the die's width, two banks and the spine its height, and the die is 2:1. With
+a core margin of 1.08 um at both levels, the bank's die width is twice its
+height plus the spine, plus one margin, less half the channel. With the spine
+at 95 um this gives a core of 287.8 x 97.7 um and a bank die of
+289.9 x 99.9 um, and run 15 measured 54.1% at global placement. The data
+macros take 84.0 um of the core's height and leave a band of 13.7 um, of which
+the lying back-pointer macro (8.36 um tall) and its two halos need 12.4 um.
+Across the width the eight data macros take 133.8 um and leave 154.0 um for
+the four pair channels and the gaps.
 
 Spine
 ~~~~~
 
-About 1,310 signals cross the middle of the spine.
+The first trial placement of the slice had a spine of 71 um, sized from an
+estimate of the buses, and global routing left 8,919 units of overflow in the
+middle of the spine. With the east responses registered before they cross, we
+counted the nets that cross the middle of the spine on the placement of run 13
+(the run record "Slice placement with scan chains").
 
-=============================================  =======
-bus                                            signals
-=============================================  =======
-write data to the east column, with credits    260
-fill data to the west column                   262
-east column responses to the return mux        270
-west column writebacks to the memory side      260
-commands of the two east banks, with credits   134
-notes of the two east banks, with credits      124
-=============================================  =======
+=================================================  =======
+bus                                                signals
+=================================================  =======
+tag pipeline (commands, lines, state)              442
+east column responses                              266
+write data to the east column                      262
+fill data to the west column                       258
+west column writebacks                             255
+tag macros' read data                              108
+note queues                                        79
+reset, scan, ingress                               62
+total                                              1,860
+=================================================  =======
 
-Signals along the spine run on the horizontal layers M4 and M6. The kit's
-technology LEF gives a pitch of 0.048 um on M4 and 0.064 um on M6, so each um
-of spine height holds 20.8 M4 tracks and 15.6 M6 tracks. We keep signal use at
-60% of those tracks. Fakeram blocks M1 to M4, so across the tag macros only the
-height that they leave free carries M4. With the macros lying in two rows
-(2 x 8.93 um), the height H must give 1,310 / 0.6 = 2,183 tracks from
-H / 0.064 + (H - 17.86) / 0.048, which needs H = 70.1 um. We take 71 um.
+The tag macros' read data crosses because the two rows of macros reach about
+110 um past the middle on each side. Signals along the spine run on the
+horizontal layers M4 and M6. The kit's technology LEF gives a pitch of
+0.048 um on M4 and 0.064 um on M6, and the M6 power straps (two of 0.288 um
+every 5.4 um) take 15% of M6. Fakeram blocks M1 to M4, so across the tag
+macros only the height that they leave free carries M4. We keep signal use at
+60% of the tracks. With the macros lying in two rows (2 x 8.93 um), a spine of
+height H must give 1,860 / 0.6 = 3,100 tracks from
+H / 0.064 x 0.85 + (H - 17.86) / 0.048, which needs H = 102 um.
+
+The bank bounds the spine. At 54% and a 2:1 die, a taller spine makes the bank
+wider and lower, and the band above its data macros must still hold the lying
+back-pointer macro and its halos. That stops the bank core at 96.4 um, which a
+spine of about 101 um reaches with nothing to spare. We take 95 um
+(``SPINE_HEIGHT`` in both levels' flow settings), which keeps about 1.4 um of
+the band in hand while the bank's cell area still moves with its RTL.
 
 ================================  ======  ======  ======  ========
-cut                               M4      M6      total   use
+cut of a 95 um spine              M4      M6      total   use
 ================================  ======  ======  ======  ========
-spine of 71 um, clear             1,479   1,109   2,588   51%
-spine of 71 um, across the tags   1,107   1,109   2,216   59%
+clear                             1,979   1,262   3,241   57%
+across the tags                   1,607   1,262   2,869   65%
 ================================  ======  ======  ======  ========
 
-Note that a 60 um spine would reach 72% across the lying tag macros, and macros
-standing upright (42 um tall) would need 84 um.
+At 71 um the same count across the tags would be at 90%. Run 16 placed the
+slice with a spine of 95.3 um and routed it globally, with the platform's
+layer adjustment of 0.25 and no clock tree or repair. It found no overflow,
+and the fullest cut (x = 400 um, at the east end of the tag rows) uses 75%,
+73% and 64% of the adjusted M2, M4 and M6 tracks. We judge routability by
+global routing and not by the placer's estimate, which still reports 28% of
+the tiles over capacity in that run.
 
 Die outline
 ~~~~~~~~~~~
 
-The die width is two banks and the channel, 2 x 271.3 + 12 = 554.6 um. Its
-height is two banks and the spine, 2 x 103.1 + 71 = 277.3 um, which makes the
-2:1 rectangle. The die is 0.154 mm2. The top's cells, estimated below at about
-7,800 um2, and its 3,562 um2 of macros fill about 27% of the spine and
-channels.
+The die width is two bank dies, the channel and two margins,
+2 x 289.9 + 12 + 2 x 1.08 = 594.0 um, rounded up to 594.1 um on the site grid.
+The height is half of that, 297.3 um, which leaves a spine of 95.3 um between
+the two rows of banks. The die is 0.1766 mm2, and the top's cells fill about
+29% of the spine's free area in run 16.
 
 Pins
 ~~~~
@@ -766,9 +934,9 @@ Pins
 =========================  =====  ===================================================================
 edge                       pins   room
 =========================  =====  ===================================================================
-slice west (spine only)    657    71 um gives 1,479 M4 and 1,109 M6 tracks, a pin on every other one
+slice west (spine only)    657    95 um gives 1,979 M4 and 1,484 M6 tracks, a pin on every other one
 slice east (spine only)    612    as the west edge
-bank pin edge              930    60% of 271.3 um is 163 um, 3,391 M5 tracks
+bank pin edge              930    60% of 287.8 um is 172.7 um, 3,597 M5 tracks
 =========================  =====  ===================================================================
 
 The west edge carries ``req_*`` (317), ``rsp_*`` (270), ``scan_*`` (69) and
@@ -778,33 +946,43 @@ The west edge carries ``req_*`` (317), ``rsp_*`` (270), ``scan_*`` (69) and
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-The requirements plan about 24,000 cells per bank and 18,000 at the top. We
-counted the flops of the RTL as built, and most of the top's are in the landing
-queues.
+The requirements plan about 24,000 placed cells per bank and 18,000 at the
+top, 114,000 in all. The slice as built is near 140,000.
+
+==========  ===============  ================  =======  ===================
+level       planned cells    placed cells      flops    run
+==========  ===============  ================  =======  ===================
+bank        about 24,000     22,387            5,392    15
+top         about 18,000     50,338            16,173   16
+slice       about 114,000    139,886           37,741   4 banks and the top
+==========  ===============  ================  =======  ===================
+
+Placed cells leave out macros and tap cells. The bank comes in under the plan
+with ``LINE_BUFFERS`` at 2, which the run record "Line buffers per bank" chose
+as the best of the three values for both targets. The top is nearly three times the plan, and most
+of its flops are the storage that the credits need where the bank streams
+cross into the spine.
 
 ===========================================  =========================  ======
 top flops                                    derivation                 flops
 ===========================================  =========================  ======
 ``rd_`` landing queues                       4 x (6 x 267 + 2 x 257)    8,464
-return mux landing queues                    2 x 2 x 267                1,068
-memory side line landing queues              2 x 2 x 259                1,036
-writeback address queues                     4 x 8 x 43                 1,376
-taps, ingress, note queues, tag pipeline     rest of the RTL            6,200
-total                                                                   18,200
+writeback address queues                     4 x 6 x 43                 1,032
+east column response output queue            2 x 267                    534
+taps, ingress, note queues, tag pipeline,    rest of the netlist        6,143
+return mux, memory side
+total (run 16)                                                          16,173
 ===========================================  =========================  ======
 
-With about 3,200 hold buffers on macro inputs, about 4,000 spine repeaters and
-the logic, the top comes to about 33,000 cells and 7,800 um2 (18,200 scan flops
-at 0.3645 um2 and 15,000 other cells at 0.08 um2). The bank as built has about
-4,850 flops, fewer than the 6,100 of the outline estimate, because its data
-pairs have no output registers and their read data goes straight to the
-``rd_`` register. The outline keeps the estimate, which leaves about 460 um2
-of margin. Both figures are redone from the first synthesis, which then sets
-``LINE_BUFFERS``.
-
-At 1,500 flops a chain, the top's 18,200 flops need at least 13 chains. The top
-has 14, about 1,300 flops each, which leaves room for flops that synthesis adds.
-The bank's 4,850 flops fit its five chains at about 970 each.
+The six response landing entries per bank are what lets one bank stream a beat
+every cycle under credits (section Queues and credits), and the two writeback
+entries keep writebacks from waiting behind responses. ``LINE_BUFFERS`` does
+not change them. Hold buffers on the macro inputs, spine repeaters and the
+logic make up the rest of the top's cells. Run 16 placed the RTL from before
+the west writeback output queue, the ``rsp_`` skid entry and the second open
+register were added, which add about 800 flops by a count of the RTL. The
+bank of run 15 was built from the RTL while its B1 split was being committed,
+so it is close to, but not exactly, the committed bank.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -841,42 +1019,80 @@ the top, 146 mW of macros in all.
 Verification
 ------------
 
-Two Murphi models are planned for the protocol and do not exist yet. The
-message model has two banks, one tag set of two ways, one data set of two ways
-and two eviction slots, with commands, notes, retry queue, fills and
-writebacks. The pipeline model follows T0 to T2 and the bank's B0 and B1 with
-the macros' read and write timing and exactly the forwarding, parking and note
-priority above. Both check data, ownership, order and deadlock. What they find,
-and what had to be decided, is added here, and each counterexample becomes a
-testbench case.
+The protocol is checked in two Murphi models, written alongside the RTL and
+the testbench and run by ``make model``. The message model has two banks, one
+tag set of two ways, one data set of two ways and two eviction slots, with
+commands, notes, retry queue, fills and writebacks as atomic messages. The
+pipeline model follows T0 to T2 and the bank's B0 and B1 cycle by cycle, with
+the macros' read and write timing, the forwarding, the parking of requests,
+the note priority and both levels' reset registers. Together they check data,
+ownership, order and deadlock. The model notes ("Protocol models", sections
+Message model and Cycle-level model) say what each leaves out.
+
+=========  ================================================  ===========  =======  ========================================
+model      variant                                           states       time     result
+=========  ================================================  ===========  =======  ========================================
+messages   all fixes                                         29,646,294   88 s     no error
+messages   retry order of the first plan                     34,711       1 s      response for another line
+messages   no hold behind a marked fill                      39,337       1 s      same-line responses out of order
+pipeline   all fixes (reset stretch 8)                       47,585,415   215 s    no error
+pipeline   reset stretch 1                                   47,585,401   154 s    no error
+pipeline   one commit condition registered in T1             22,009       1 s      sector miss without a free slot
+pipeline   no reset stretch                                  565          < 1 s    credit beyond the queue depth
+pipeline   back-to-back bank passes, no back-pointer bypass  7,718,843    21 s     B1 decides on a stale back-pointer word
+pipeline   one forwarded T2 result                           516          < 1 s    T2 works on stale set state
+=========  ================================================  ===========  =======  ========================================
+
+The failing variants are the fixes of the second review turned off, each of
+which gives back its counterexample, and one deliberately wrong variant that
+shows the forwarding check at work. The counterexamples are kept as traces in
+``tests/cases`` and the design review lists the bench run that covers each.
+The pipeline model also found a fault of its own. Two passes of one bank in
+successive cycles would let the second read the back-pointer row in the cycle
+that the first writes it, and one line would be allocated twice. The RTL
+issues a pass at most every second cycle, and then the one registered write
+that B1 merges (section Bank pipeline) is the only one that it can miss.
+
+The models differ from the RTL in a few choices. Their ``replace`` carries
+both the old and the new line address for the order check, where the RTL holds
+back the whole tag set behind a waiting invalidate (rule 4), which covers the
+same cases. The message model frees a marked fill's data way at once, where
+the RTL keeps it reserved until the fill completes, and it keeps rule 2 per
+line, where the RTL keeps it per bank. Its bank starts a command only while it
+holds note credits for every note that the command can send, where the RTL
+asks for at most one note held in its buffer of four.
 
 The top-level testbench is written from this specification and the interface,
 with a reference model and a shadow memory. It checks every response and every
 memory-side transaction, and tests each bank where it stands. A run is chosen
 with the plusarg ``test``, and ``seed`` sets the random choices.
 
-==============  ==========================================================================
-run             contents
-==============  ==========================================================================
-``workload``    uncontended hits, sustained hits over the four banks, then mixed traffic
-                for power. Prints ``FIGURE hit_latency_cycles`` (at most 9) and
-                ``FIGURE hit_beats_per_cycle`` (at least 0.98).
-``collisions``  same line, same tag set and same sector: slow fills, alternating sector
-                misses, sector misses on a 256-byte stride, waiting invalidates, marked
-                fills, misses behind writebacks
-``pressure``    misses beyond bank 0's buffers with every slot busy while hits stream to
-                the other banks, with the hit beat rate measured
-``config``      zero masks, a one-way data mask with its way pending, refused selects,
-                flushes under traffic, tag and back-pointer parity injection
-``reset``       reset in mid-traffic on every port, one-cycle resets, an access waiting
-                through reset and sweep, full queues with responses held back
-``shift``       scan shift with traffic offered, then reset and traffic
-``random``      random mixes with back-pressure on both sides, run with seeds 1 to 5
-==============  ==========================================================================
+===============  ==========================================================================
+run              contents
+===============  ==========================================================================
+``workload``     uncontended hits, sustained hits over the four banks, then mixed traffic
+                 for power. Prints ``FIGURE hit_latency_cycles`` (at most 9) and
+                 ``FIGURE hit_beats_per_cycle`` (at least 0.98).
+``collisions``   same line, same tag set and same sector: slow fills, alternating sector
+                 misses, sector misses on a 256-byte stride, waiting invalidates, marked
+                 fills, misses behind writebacks, a waiting ``replace`` whose old sector
+                 comes back in another way, writes with long gaps between their beats
+``pressure``     misses beyond bank 0's buffers with every slot busy while hits stream to
+                 the other banks, with the hit beat rate measured
+``config``       zero masks, a one-way data mask with its way pending, refused selects,
+                 flushes under traffic and with writebacks held back, tag and back-pointer
+                 parity injection, failed tag ways replaced while writebacks are held back
+``replacement``  victim choices decided by counts, by PLRU and by the tag-way mask
+``reset``        reset in mid-traffic on every port, one-cycle resets, an access waiting
+                 through reset and sweep, each bank's queues full with responses held back
+``shift``        scan shift with traffic offered, then reset and traffic
+``random``       random mixes with back-pressure on both sides, run with seeds 1 to 5
+===============  ==========================================================================
 
 Every run ends with a flush and compares memory with the shadow memory. At
 the flush acknowledgement, every line whose writes were all acknowledged
 before the flush was accepted must be in memory. A writeback must carry data
-that was written to that line since reset. The bench passes all eleven runs on
-the RTL of this commit. The design review lists which run covers each case of
-both reviews.
+that was written to that line since reset. The bench passes all twelve runs on
+the RTL of this commit, with ``hit_latency_cycles`` at 9 (an east bank) and
+``hit_beats_per_cycle`` at 1.0. The design review lists which run covers each
+case of both reviews.

@@ -28,8 +28,8 @@ ABSTRACT = build/llc_bank/abstract
 stamp = mkdir -p $(@D); { md5sum $(1); echo '$(2)'; } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-global-place llc_bank-place llc_bank-timing llc_bank-abstract
-.PHONY: llc_slice-netlist llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing llc_slice-congestion
+.PHONY: llc_bank-synth llc_bank-floorplan llc_bank-global-place llc_bank-place llc_bank-timing llc_bank-repair-estimate llc_bank-abstract
+.PHONY: llc_slice-netlist llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing llc_slice-repair-estimate llc_slice-congestion
 .PHONY: model bench ci check-floorplan check-floorplan-slice pictures clean FORCE
 
 # Bank
@@ -39,6 +39,9 @@ llc_bank-global-place: $(BANK_RESULTS)/3_3_place_gp.odb
 llc_bank-place: $(BANK_RESULTS)/3_place.odb
 llc_bank-timing: $(BANK_RESULTS)/3_place.odb
 	$(BANK) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing TIMING_SDC=constraints/llc_bank_func.sdc
+llc_bank-repair-estimate: $(BANK_RESULTS)/3_place.odb
+	$(BANK) run RUN_SCRIPT=flow/repair_estimate.tcl RUN_LOG_NAME_STEM=repair_estimate TIMING_SDC=constraints/llc_bank_func.sdc
+
 llc_bank-abstract: $(ABSTRACT)/llc_bank.lef $(ABSTRACT)/llc_bank_slow.lib $(ABSTRACT)/llc_bank_typical.lib \
 	$(ABSTRACT)/llc_bank_fast.lib
 
@@ -77,6 +80,9 @@ llc_slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 llc_slice-place: $(SLICE_RESULTS)/3_place.odb
 llc_slice-timing: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing TIMING_SDC=constraints/llc_slice_func.sdc
+llc_slice-repair-estimate: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE) run RUN_SCRIPT=flow/repair_estimate.tcl RUN_LOG_NAME_STEM=repair_estimate TIMING_SDC=constraints/llc_slice_func.sdc
+
 llc_slice-congestion: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE) run RUN_SCRIPT=flow/global_route_estimate.tcl RUN_LOG_NAME_STEM=global_route_estimate
 
@@ -144,8 +150,8 @@ check-floorplan-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 # early run reads the black-box netlist with no bank views, since those in build/ may be from another checkout.
 ci:
 	status=0; \
-	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants || status=1; \
-	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants --out build/ci/llc_bank || status=1; \
+	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants --out build/ci/llc_slice || status=1; \
 	$(MAKE) llc_bank-global-place || status=1; \
 	signoff run signoff/llc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb || status=1; \
 	$(MAKE) llc_slice-netlist || status=1; \

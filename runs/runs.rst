@@ -31,6 +31,9 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 16   llc_slice  global route,         -293.3     -23,307      +20.76    0.193, 28.0%,    n/a    129,121      slice_congestion.rst
                 spine 95                                                GR 0
 17   both       landing checks        n/a        n/a          n/a       n/a              n/a    n/a          ci.rst
+18   llc_bank   placement, B1 split   -5.9       -8.9         +5.2      0.19             n/a    15,101       final_placement.rst
+19   llc_slice  global route,         -137.1     -2,072       +20.7     GR 0             n/a    176,602      final_placement.rst
+                registered ports
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -42,3 +45,7 @@ placement_check.rst, and those of the scan chains in scan_chains.rst. Runs 12
 and 13 are on the RTL that registers the bank ports, run 15 on the bank's RTL
 as it stood in the working tree during the run, and run 16 places the slice
 with the bank of run 15.
+
+Runs 18 and 19 are on commit 8154685. Their setup repair trial at placement
+gave +4.6 ps for the bank and -120.7 ps for the slice, all of the slice's
+misses beyond 17 ps on the east banks' scan outputs.

@@ -32,6 +32,7 @@ module llc_bank_victim (
     wire [7:0]   from_start;
     wire [7:0]   invalid;
     integer      s;
+    integer      p;
 
     function [7:0] lowest;
         input [7:0] vector;
@@ -93,8 +94,14 @@ module llc_bank_victim (
     always @(posedge clk) begin
         if (reset)
             pointers <= 192'd0;
-        else if (pending)
-            pointers[3*pending_set +: 3] <= pending_value;
+        else if (pending) begin
+            // One write per set, because Verilator misreads the shifted part-select that Yosys
+            // writes back for an indexed write, and the mutant runs simulate that form.
+            for (p = 0; p < 64; p = p + 1) begin
+                if (pending_set == p)
+                    pointers[3*p +: 3] <= pending_value;
+            end
+        end
     end
 
 endmodule

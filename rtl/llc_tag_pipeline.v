@@ -474,6 +474,7 @@ module llc_tag_pipeline (
     reg  [2:0]   walk_way;
     reg  [31:0]  counts_noted;
     reg  [3:0]   level_noted;
+    integer      u;
     reg  [31:0]  counts_base;
     reg  [31:0]  counts_replaced;
     reg  [2:0]   count_binary;
@@ -641,7 +642,12 @@ module llc_tag_pipeline (
             level_noted = {level_noted[2:0], 1'b1};
         else
             level_noted = {1'b0, level_noted[3:1]};
-        counts_noted[4*t2_way +: 4] = level_noted;
+        // One write per way, because Verilator misreads the shifted part-select that Yosys
+        // writes back for an indexed write, and the mutant runs simulate that form.
+        for (u = 0; u < 8; u = u + 1) begin
+            if (t2_way == u)
+                counts_noted[4*u +: 4] = level_noted;
+        end
     end
 
     assign note_counts_change = ~note_attributed & ((t2_note_kind == NOTE_EVICTED) | (t2_note_kind == NOTE_INVALIDATED) | ((t2_note_kind == NOTE_INSTALLED) & ~t2_note_first));

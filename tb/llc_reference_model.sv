@@ -17,6 +17,7 @@ package llc_reference;
     longint unsigned first_beat_cycle = 0;
     int beats_done = 0;
     bit timeout_reported = 0;
+    bit behind_flush = 0;
 
     // Lines whose every write was acknowledged when a flush was accepted, with their data
     line_data_t settled [line_address_t];
@@ -86,6 +87,7 @@ package llc_reference;
       request.accepted_cycle = now;
       if (outstanding.exists(id))
         fail($sformatf("request id %0d accepted while a request of that id is outstanding", id));
+      request.behind_flush = open_flushes.size() > 0;
 
       case (op)
         OP_READ: begin
@@ -244,15 +246,18 @@ package llc_reference;
       return outstanding.num() == 0;
     endfunction
 
-    // A flush walks every tag set and waits for every dirty line, so it gets a limit of its own
+    // A flush walks every tag set and waits for every dirty line, so it and every request that waits for its
+    // acknowledgement get a limit of their own
     function void check_timeouts(longint unsigned now, int limit, int flush_limit);
-      foreach (outstanding[id])
-        if (!outstanding[id].timeout_reported
-            && now - outstanding[id].accepted_cycle > longint'(outstanding[id].is_flush() ? flush_limit : limit)) begin
+      int allowed;
+      foreach (outstanding[id]) begin
+        allowed = outstanding[id].is_flush() || outstanding[id].behind_flush ? flush_limit : limit;
+        if (!outstanding[id].timeout_reported && now - outstanding[id].accepted_cycle > longint'(allowed)) begin
           outstanding[id].timeout_reported = 1;
           fail($sformatf("no response to id %0d (operation %0d, %s) within %0d cycles", id, outstanding[id].op,
-                         line_name(outstanding[id].line), outstanding[id].is_flush() ? flush_limit : limit));
+                         line_name(outstanding[id].line), allowed));
         end
+      end
     endfunction
 
   endclass

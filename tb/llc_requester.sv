@@ -18,6 +18,7 @@ module llc_requester
   int gap_percent = 0;
   int response_stall_percent = 0;
   bit response_hold = 0;
+  int split_maximum = 0;
 
   typedef struct packed {
     bit [1:0] op;
@@ -29,6 +30,7 @@ module llc_requester
 
   beat_t waiting [$];
   bit offer_dropped = 0;
+  int split_left = 0;
 
   function automatic void push(int op, bit [47:0] address, bit [7:0] id, line_data_t data);
     beat_t beat;
@@ -49,6 +51,7 @@ module llc_requester
   function automatic void clear();
     waiting.delete();
     offer_dropped = 1;
+    split_left = 0;
   endfunction
 
   function automatic int beats_waiting();
@@ -66,14 +69,21 @@ module llc_requester
   end
 
   always @(posedge clk) begin
-    if (req_valid && req_ready && !offer_dropped)
+    // The second beat of a write may follow after a gap of up to split_maximum cycles
+    if (req_valid && req_ready && !offer_dropped) begin
+      if (req_op == OP_WRITE && !req_last)
+        split_left = random_below(split_maximum + 1);
       void'(waiting.pop_front());
+    end
 
     // A beat on offer stays until it is taken
     if (waiting.size() == 0) begin
       req_valid <= 0;
     end else if (!req_valid || req_ready || offer_dropped) begin
-      if (random_chance(gap_percent)) begin
+      if (split_left > 0) begin
+        split_left--;
+        req_valid <= 0;
+      end else if (random_chance(gap_percent)) begin
         req_valid <= 0;
       end else begin
         req_valid <= 1;

@@ -148,6 +148,9 @@ module llc_slice_tb;
   longint unsigned opened_cycle = 0;
   longint unsigned first_accept_cycle = 0;
 
+  // Lines under a tag way that failed parity, which must never be written back
+  bit dropped_lines [line_address_t];
+
   // Requests issued by the tests
   bit in_flight [256];
   int in_flight_count = 0;
@@ -322,6 +325,8 @@ module llc_slice_tb;
     if (!writeback_open) begin
       if (mem_wb_last)
         fail($sformatf("writeback beat of %s with last but no first beat", line_name(mem_wb_addr)));
+      if (dropped_lines.exists(mem_wb_addr))
+        fail($sformatf("writeback of %s, whose tag way failed parity", line_name(mem_wb_addr)));
       writeback_open = !mem_wb_last;
       writeback_line = mem_wb_addr;
       writeback_first_beat = mem_wb_data;
@@ -672,6 +677,78 @@ module llc_slice_tb;
     memory.writeback_hold = 0;
     wait_idle();
     configure_and_wait(SELECT_DATA_MASK, 8'hff);
+
+    // Several misses of bank 3 queued behind its writebacks of the same lines
+    configure_and_wait(SELECT_TAG_MASK, 8'h01);
+    for (int set = 48; set < 52; set++)
+      write(make_line(32'h540, set, 3), random_line());
+    wait_idle();
+    memory.writeback_hold = 1;
+    for (int set = 48; set < 52; set++)
+      read(make_line(32'h541, set, 3));
+    for (int set = 48; set < 52; set++)
+      read(make_line(32'h540, set, 3));
+    repeat (300) @(posedge clk);
+    memory.writeback_hold = 0;
+    wait_idle();
+
+    // The same with each miss right behind the writeback of its own line
+    for (int set = 48; set < 52; set++)
+      write(make_line(32'h540, set, 3), random_line());
+    wait_idle();
+    memory.writeback_hold = 1;
+    for (int set = 48; set < 52; set++) begin
+      read(make_line(32'h542, set, 3));
+      read(make_line(32'h540, set, 3));
+    end
+    repeat (300) @(posedge clk);
+    memory.writeback_hold = 0;
+    wait_idle();
+
+    // A replace that waits for a writeback buffer holds back a new allocation of its old sector, in each bank
+    for (int bank = 0; bank < 4; bank++)
+      waiting_replace(bank, 112 + 8 * bank);
+    configure_and_wait(SELECT_TAG_MASK, 8'hff);
+
+    // Writes to bank 2 with long gaps between their beats, among reads that wait for slow fills
+    set_memory(40, 120);
+    requester.split_maximum = 40;
+    for (int k = 0; k < 40; k++) begin
+      a = make_line(32'h560 + random_below(3), 52 + random_below(3), 2);
+      if (random_chance(50))
+        write(a, random_line());
+      else
+        read(a);
+    end
+    wait_idle();
+    requester.split_maximum = 0;
+  endtask
+
+  // Five dirty evictions of the bank fill its writeback buffers and the queues behind them, so that the replace of
+  // sector 580 waits in the bank. Sector 580 then comes back in tag way 1 and must not read stale memory.
+  task automatic waiting_replace(int bank, int set);
+    line_address_t line = make_line(32'h580, set, bank);
+
+    // Dirty lines of sector 580 and of five others in tag way 0
+    configure_and_wait(SELECT_TAG_MASK, 8'h01);
+    write(line, random_line());
+    for (int k = 1; k <= 5; k++)
+      write(make_line(32'h590, set + k, bank), random_line());
+    wait_idle();
+
+    // Their evictions, with writebacks held back
+    memory.writeback_hold = 1;
+    for (int k = 1; k <= 5; k++)
+      read(make_line(32'h591, set + k, (bank + 1) % 4));
+    repeat (100) @(posedge clk);
+
+    // Sector 581 replaces 580, and 580 comes back in way 1
+    read(make_line(32'h581, set, bank));
+    configure(SELECT_TAG_MASK, 8'h02);
+    read(line);
+    repeat (300) @(posedge clk);
+    memory.writeback_hold = 0;
+    wait_idle();
   endtask
 
   // Misses beyond one bank's buffers with every eviction slot busy
@@ -743,6 +820,9 @@ module llc_slice_tb;
     line_address_t lines [4];
     line_data_t old [4];
     longint unsigned misses_before;
+    longint unsigned writebacks_before;
+    int latency;
+    int set;
 
     // A zero tag-way mask is refused and the one-way mask stays
     set_memory(20, 40);
@@ -783,11 +863,28 @@ module llc_slice_tb;
     wait_idle();
     configure_and_wait(SELECT_DATA_MASK, 8'hff);
 
-    // Registers that do not exist, and an injection of nothing
-    configure(7, 8'h01);
-    configure(15, 8'hff);
+    // Every select above 3 is refused at once and flushes nothing
+    // A flush walks for at least 768 cycles, so 32 cycles tell a refusal from a flush.
+    for (int bank = 0; bank < 4; bank++)
+      write(make_line(32'h830, 43, bank), random_line());
+    wait_idle();
+    misses_before = miss_requests;
+    writebacks_before = writebacks;
+    for (int select = 4; select < 16; select++) begin
+      configure(select, 8'h01);
+      wait_idle();
+      latency = int'(reference.latency_of[last_id]);
+      if (latency > 32)
+        fail($sformatf("select %0d refused %0d cycles after acceptance, at once expected", select, latency));
+    end
     configure(SELECT_PARITY, 8'h00);
     wait_idle();
+    for (int bank = 0; bank < 4; bank++)
+      read(make_line(32'h830, 43, bank));
+    wait_idle();
+    expect_misses(misses_before, 0, "dirty lines read again after the refused selects");
+    if (writebacks != writebacks_before)
+      fail($sformatf("%0d writebacks after the refused selects, none expected", writebacks - writebacks_before));
 
     // Traffic after the refusals
     set_memory(10, 120, 20, 20);
@@ -816,6 +913,7 @@ module llc_slice_tb;
     read(make_line(32'h905, 50, 2), ERROR_EXPECTED);
     wait_idle();
     reference.forget(a);
+    dropped_lines[a] = 1;
     configure(SELECT_FLUSH, 0, ERROR_ALLOWED);
     wait_idle();
     if (memory.line_value(a) != old[0])
@@ -823,28 +921,89 @@ module llc_slice_tb;
     read(a);
     wait_idle();
 
-    // A back-pointer written with bad parity in every bank
+    // A back-pointer written with bad parity in every bank, in each data way in turn
+    for (int way = 0; way < 8; way++) begin
+      configure_and_wait(SELECT_DATA_MASK, 8'h01 << way);
+      for (int bank = 0; bank < 4; bank++) begin
+        lines[bank] = make_line(32'h910 + way, 51, bank);
+        old[bank] = memory.line_value(lines[bank]);
+        read(lines[bank]);
+      end
+      wait_idle();
+      configure_and_wait(SELECT_PARITY, 8'h02);
+      foreach (lines[bank])
+        write(lines[bank], random_line());
+      wait_idle();
+      foreach (lines[bank])
+        read(lines[bank], ERROR_EXPECTED);
+      wait_idle();
+      foreach (lines[bank])
+        reference.forget(lines[bank]);
+      foreach (lines[bank])
+        read(lines[bank]);
+      wait_idle();
+      foreach (lines[bank])
+        if (memory.line_value(lines[bank]) != old[bank])
+          fail($sformatf("%s was written back after its back-pointer failed parity", line_name(lines[bank])));
+    end
+    configure_and_wait(SELECT_DATA_MASK, 8'hff);
+
+    // Poisoned tag ways replaced while writebacks are held back
+    // Each burst has four sector misses with the discarded eviction first, second, third or fourth, so that it meets
+    // up to three busy slots. The other three evict sectors that are dirty in the west banks, dirty in the east banks,
+    // or clean.
+    configure_and_wait(SELECT_TAG_MASK, 8'h01);
+    for (int burst = 0; burst < 8; burst++)
+      for (int k = 0; k < 3; k++) begin
+        set = 64 + 3 * burst + k;
+        case ((burst + burst / 4) % 3)
+          0: for (int bank = 0; bank < 2; bank++)
+            write(make_line(32'ha00, set, bank), random_line());
+          1: for (int bank = 2; bank < 4; bank++)
+            write(make_line(32'ha00, set, bank), random_line());
+          default: read(make_line(32'ha00, set, 0));
+        endcase
+      end
+    wait_idle();
+
+    // One dirty line under each poisoned way, in bank 0 for the first four bursts and bank 1 for the others
+    for (int burst = 0; burst < 8; burst++) begin
+      a = make_line(32'ha10, 96 + burst, burst / 4);
+      configure_and_wait(SELECT_PARITY, 8'h01);
+      write(a, random_line());
+      wait_idle();
+      reference.forget(a);
+      dropped_lines[a] = 1;
+    end
+
+    for (int burst = 0; burst < 8; burst++) begin
+      memory.writeback_hold = 1;
+      set = 64 + 3 * burst;
+      for (int k = 0; k < 4; k++)
+        if (k == burst % 4) begin
+          read(make_line(32'ha11, 96 + burst, burst / 4), ERROR_EXPECTED);
+        end else begin
+          read(make_line(32'ha01, set, 0));
+          set++;
+        end
+      repeat (200) @(posedge clk);
+      memory.writeback_hold = 0;
+      wait_idle();
+    end
+    configure_and_wait(SELECT_TAG_MASK, 8'hff);
+
+    // A flush is acknowledged only after its writebacks, held back past the end of the walk
+    configure_and_wait(SELECT_FLUSH, 0);
     for (int bank = 0; bank < 4; bank++) begin
-      lines[bank] = make_line(32'h910, 51, bank);
-      old[bank] = memory.line_value(lines[bank]);
-      read(lines[bank]);
+      write(make_line(32'hb00, 255, bank), random_line());
+      write(make_line(32'hb01, 128 + 32 * bank, bank), random_line());
     end
     wait_idle();
-    configure_and_wait(SELECT_PARITY, 8'h02);
-    foreach (lines[bank])
-      write(lines[bank], random_line());
+    memory.writeback_hold = 1;
+    configure(SELECT_FLUSH, 0);
+    repeat (2500) @(posedge clk);
+    memory.writeback_hold = 0;
     wait_idle();
-    foreach (lines[bank])
-      read(lines[bank], ERROR_EXPECTED);
-    wait_idle();
-    foreach (lines[bank])
-      reference.forget(lines[bank]);
-    foreach (lines[bank])
-      read(lines[bank]);
-    wait_idle();
-    foreach (lines[bank])
-      if (memory.line_value(lines[bank]) != old[bank])
-        fail($sformatf("%s was written back after its back-pointer failed parity", line_name(lines[bank])));
   endtask
 
   // Reset in mid-traffic, and a reset of one cycle
@@ -887,23 +1046,11 @@ module llc_slice_tb;
     wait_idle();
     report_opening();
 
-    // Bank 0's queues filled to the limit while responses are held back
+    // Each bank's queues filled to the limit while responses are held back
     set_memory(20, 40);
     set_requester(0, 0);
-    for (int k = 0; k < 8; k++)
-      read(make_line(32'h1200, k, 0));
-    wait_idle();
-    requester.response_hold = 1;
-    for (int round = 0; round < 2; round++)
-      for (int k = 0; k < 8; k++) begin
-        read(make_line(32'h1200, k, 0));
-        write(make_line(32'h1200, k, 0), random_line());
-      end
-    for (int k = 0; k < 6; k++)
-      read(make_line(32'h1201, 8 + k, 0));
-    repeat (300) @(posedge clk);
-    requester.response_hold = 0;
-    wait_idle();
+    for (int bank = 0; bank < 3; bank++)
+      fill_bank_queues(bank, 32'h1200 + bank * 2, 0);
 
     // The same on bank 3 after a second reset of one cycle
     set_memory(10, 60, 20, 20);
@@ -915,15 +1062,25 @@ module llc_slice_tb;
     wait_port_open();
     finish_traffic();
     set_requester(0, 0);
+    fill_bank_queues(3, 32'h1300, 1);
+  endtask
+
+  // Reads and writes to one bank while responses are held back, so that the bank's command queue fills
+  task automatic fill_bank_queues(int bank, bit [31:0] tag, bit write_first);
     for (int k = 0; k < 8; k++)
-      read(make_line(32'h1300, k, 3));
+      read(make_line(tag, k, bank));
     wait_idle();
     requester.response_hold = 1;
     for (int round = 0; round < 2; round++)
       for (int k = 0; k < 8; k++) begin
-        write(make_line(32'h1300, k, 3), random_line());
-        read(make_line(32'h1300, k, 3));
+        if (!write_first)
+          read(make_line(tag, k, bank));
+        write(make_line(tag, k, bank), random_line());
+        if (write_first)
+          read(make_line(tag, k, bank));
       end
+    for (int k = 0; k < 6; k++)
+      read(make_line(tag + 1, 8 + k, bank));
     repeat (300) @(posedge clk);
     requester.response_hold = 0;
     wait_idle();
@@ -957,16 +1114,183 @@ module llc_slice_tb;
     random_traffic(400, 16, 16, 0, 40, 0);
   endtask
 
+  // Replacement state of the tag set under test, kept as the plan defines it
+  int way_count [8];
+  bit [6:0] plru_bits = 0;
+
+  // Emptiest allowed way, ties broken by descending the PLRU tree towards the tied ways
+  function automatic int choose_victim(bit [7:0] mask, output bit by_counts);
+    int lowest = 8;
+    bit [7:0] tied;
+    int node = 0;
+    int first = 0;
+    int size = 8;
+    bit lower;
+    bit upper;
+
+    for (int way = 0; way < 8; way++)
+      if (mask[way] && way_count[way] < lowest)
+        lowest = way_count[way];
+    for (int way = 0; way < 8; way++)
+      tied[way] = mask[way] && way_count[way] == lowest;
+    by_counts = $countones(tied) == 1;
+
+    while (size > 1) begin
+      size = size / 2;
+      lower = 0;
+      upper = 0;
+      for (int way = first; way < first + size; way++)
+        lower |= tied[way];
+      for (int way = first + size; way < first + 2 * size; way++)
+        upper |= tied[way];
+      if (upper && (!lower || plru_bits[node])) begin
+        first += size;
+        node = 2 * node + 2;
+      end else begin
+        node = 2 * node + 1;
+      end
+    end
+    return first;
+  endfunction
+
+  // A hit or an allocation points every node on the way's path away from it
+  function automatic void touch_way(int way);
+    int node = 0;
+    int first = 0;
+    int size = 8;
+    while (size > 1) begin
+      size = size / 2;
+      plru_bits[node] = way < first + size;
+      if (way >= first + size) begin
+        first += size;
+        node = 2 * node + 2;
+      end else begin
+        node = 2 * node + 1;
+      end
+    end
+  endfunction
+
+  // One victim choice in an unused tag set
+  // Sector i (tag 2000 + i) gets lines in banks 0 to counts[i] - 1, and the sectors are touched in the given order.
+  // Each bank's data set then holds at most eight lines, so no line leaves a bank unless the test moves it. With
+  // thinned set, that sector's bank-1 line sits alone in data way 7 and a new bank-1 line of sector thickened
+  // replaces it there. A ninth sector then misses under a tag-way mask without the excluded sectors' ways.
+  task automatic replacement_case(string name, bit [7:0] tag_set, int counts [8], int order [8], bit [7:0] excluded,
+                                  int thinned = -1, int thickened = -1);
+    int way_of [8];
+    bit [7:0] mask = 8'hff;
+    int expected;
+    int victim = 0;
+    int sector;
+    bit by_counts;
+    string decided_by;
+    string outcome;
+    longint unsigned misses_before;
+
+    foreach (way_count[way])
+      way_count[way] = 0;
+    plru_bits = 0;
+
+    // Eight sector misses back to back
+    for (int i = 0; i < 8; i++) begin
+      way_of[i] = choose_victim(8'hff, by_counts);
+      way_count[way_of[i]] = 1;
+      touch_way(way_of[i]);
+      read(make_line(32'h2000 + i, tag_set, 0));
+    end
+    wait_idle();
+
+    // Line misses up to the wanted counts
+    if (thinned >= 0) begin
+      configure_and_wait(SELECT_DATA_MASK, 8'h80);
+      read(make_line(32'h2000 + thinned, tag_set, 1));
+      wait_idle();
+      configure_and_wait(SELECT_DATA_MASK, 8'hff);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int bank = 1; bank < counts[i]; bank++)
+        if (i != thinned || bank != 1)
+          read(make_line(32'h2000 + i, tag_set, bank));
+      way_count[way_of[i]] = counts[i];
+    end
+    wait_idle();
+    if (thinned >= 0) begin
+      configure_and_wait(SELECT_DATA_MASK, 8'h80);
+      read(make_line(32'h2000 + thickened, tag_set, 1));
+      wait_idle();
+      configure_and_wait(SELECT_DATA_MASK, 8'hff);
+      way_count[way_of[thinned]]--;
+      way_count[way_of[thickened]]++;
+    end
+
+    // Touches in a known order
+    for (int i = 0; i < 8; i++)
+      if (excluded[i])
+        mask[way_of[i]] = 0;
+    configure_and_wait(SELECT_TAG_MASK, mask);
+    misses_before = miss_requests;
+    foreach (order[k]) begin
+      read(make_line(32'h2000 + order[k], tag_set, 0));
+      touch_way(way_of[order[k]]);
+    end
+    wait_idle();
+    expect_misses(misses_before, 0, $sformatf("%s, touches", name));
+
+    // The ninth sector
+    expected = choose_victim(mask, by_counts);
+    foreach (way_of[i])
+      if (way_of[i] == expected)
+        victim = i;
+    decided_by = by_counts ? "counts" : "PLRU";
+    note($sformatf("%s: tag set %0d, way %0d (sector %0h) should be evicted, decided by %s", name, tag_set, expected,
+                   32'h2000 + victim, decided_by));
+    misses_before = miss_requests;
+    read(make_line(32'h2100, tag_set, 3));
+    wait_idle();
+    expect_misses(misses_before, 1, $sformatf("%s, ninth sector", name));
+
+    // Only the evicted sector misses again, so it is read last
+    for (int k = 1; k <= 8; k++) begin
+      sector = (victim + k) % 8;
+      misses_before = miss_requests;
+      read(make_line(32'h2000 + sector, tag_set, 0));
+      wait_idle();
+      outcome = sector == victim ? "was kept" : "was evicted";
+      if (miss_requests - misses_before != longint'(sector == victim))
+        fail($sformatf("%s: sector %0h in way %0d %s, way %0d expected to be evicted", name, 32'h2000 + sector,
+                       way_of[sector], outcome, expected));
+    end
+    configure_and_wait(SELECT_TAG_MASK, 8'hff);
+  endtask
+
+  // Victim choices decided by counts, by PLRU and by the tag-way mask
+  task automatic run_replacement();
+    set_memory(20, 40);
+    replacement_case("one line against two", 16, '{3, 2, 4, 1, 3, 4, 2, 2}, '{1, 0, 2, 4, 5, 6, 7, 3}, 8'h00);
+    replacement_case("two lines against three", 17, '{4, 3, 2, 4, 3, 3, 4, 4}, '{1, 0, 3, 4, 5, 6, 7, 2}, 8'h00);
+    replacement_case("three lines against four", 18, '{4, 4, 4, 3, 4, 4, 4, 4}, '{0, 1, 2, 4, 5, 6, 7, 3}, 8'h00);
+    replacement_case("all counts equal", 19, '{1, 1, 1, 1, 1, 1, 1, 1}, '{3, 6, 0, 5, 2, 7, 1, 4}, 8'h00);
+    replacement_case("all counts equal, other order", 20, '{2, 2, 2, 2, 2, 2, 2, 2}, '{7, 5, 2, 0, 6, 4, 1, 3},
+                     8'h00);
+    replacement_case("ties in both halves", 21, '{2, 1, 3, 2, 1, 2, 1, 3}, '{1, 3, 0, 2, 5, 6, 4, 7}, 8'h00);
+    replacement_case("emptiest way masked", 22, '{3, 3, 3, 1, 3, 2, 4, 3}, '{5, 0, 1, 2, 4, 6, 7, 3}, 8'h08);
+    replacement_case("ties inside the mask", 23, '{1, 1, 2, 1, 2, 1, 1, 3}, '{0, 1, 3, 5, 6, 2, 4, 7}, 8'h41);
+    replacement_case("count lowered by a line eviction", 24, '{2, 2, 3, 1, 3, 4, 2, 3}, '{1, 0, 2, 3, 4, 5, 7, 6},
+                     8'h00, 6, 3);
+  endtask
+
   // Random mixes with back-pressure on both sides
   task automatic run_random();
     int minimum = 1 + random_below(40);
     set_memory(minimum, minimum + random_below(300), random_below(50), random_below(50), random_below(30));
     memory.interleave = random_chance(70);
     set_requester(random_below(40), random_below(50));
+    requester.split_maximum = random_chance(50) ? random_below(30) : 0;
     max_in_flight = 8 + random_below(56);
     note($sformatf("memory latency %0d to %0d, stalls %0d%% and %0d%%, requester gap %0d%%, response stall %0d%%",
                    memory.latency_minimum, memory.latency_maximum, memory.request_stall_percent,
                    memory.writeback_stall_percent, requester.gap_percent, requester.response_stall_percent));
+    note($sformatf("the beats of a write up to %0d cycles apart", requester.split_maximum));
 
     // Four lines of one sector, then a few hot sectors, then more sectors than the tags hold
     random_traffic(300, 1, 1, 200, 50, 0);
@@ -1004,6 +1328,7 @@ module llc_slice_tb;
       "reset": run_reset();
       "shift": run_shift();
       "random": run_random();
+      "replacement": run_replacement();
       default: fail($sformatf("no test named %s", test));
     endcase
     final_check();

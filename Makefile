@@ -11,11 +11,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 
 BANK = $(ORFS) DESIGN_CONFIG=flow/llc_bank.mk WORK_HOME=build/llc_bank
 BANK_RESULTS = build/llc_bank/results/asap7/llc_bank/base
+BANK_BACKEND = $(ORFS) DESIGN_CONFIG=flow/backend.mk LEVEL=llc_bank WORK_HOME=build/llc_bank
 BANK_RTL = $(shell sed -n 's|^ *\(llc_[a-z_]*\.v\).*|rtl/\1|p' flow/llc_bank.mk)
 BANK_SDC = flow/llc_bank.sdc constraints/llc_bank_func.sdc constraints/llc_bank_ports.sdc
 
 SLICE = $(ORFS) DESIGN_CONFIG=flow/llc_slice.mk WORK_HOME=build/llc_slice
 SLICE_RESULTS = build/llc_slice/results/asap7/llc_slice/base
+SLICE_BACKEND = $(ORFS) DESIGN_CONFIG=flow/backend.mk LEVEL=llc_slice WORK_HOME=build/llc_slice
 SLICE_RTL = $(shell sed -n 's|^ *\(llc_[a-z_]*\.v\).*|rtl/\1|p' flow/llc_slice.mk)
 SLICE_SDC = flow/llc_slice.sdc constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc
 
@@ -29,8 +31,10 @@ stamp = mkdir -p $(@D); { md5sum $(1); echo '$(2)'; } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: llc_bank-synth llc_bank-floorplan llc_bank-global-place llc_bank-place llc_bank-timing llc_bank-repair-estimate llc_bank-abstract
+.PHONY: llc_bank-cts llc_bank-global-route llc_bank-route llc_bank-final
 .PHONY: llc_slice-netlist llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing llc_slice-repair-estimate llc_slice-congestion
-.PHONY: model bench ci check-floorplan check-floorplan-slice pictures clean FORCE
+.PHONY: llc_slice-cts llc_slice-global-route llc_slice-route llc_slice-final
+.PHONY: bumps model bench ci check-floorplan check-floorplan-slice pictures clean FORCE
 
 # Bank
 llc_bank-synth: $(BANK_RESULTS)/1_synth.odb
@@ -64,11 +68,34 @@ $(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS
 $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb
 	$(BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+llc_bank-cts: $(BANK_RESULTS)/4_cts.odb
+llc_bank-global-route: $(BANK_RESULTS)/5_1_grt.odb
+llc_bank-route: $(BANK_RESULTS)/5_route.odb
+llc_bank-final: $(BANK_RESULTS)/6_final.gds
+
+$(BANK_RESULTS)/4_cts.md5: FORCE
+	$(call stamp,flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_final_report.tcl)
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/4_cts.md5
+	$(BANK_BACKEND) do-4_1_cts do-4_cts
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+	$(BANK_BACKEND) do-5_1_grt
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(BANK_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
+	$(BANK_BACKEND) do-finish do-gds
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
+
 # Timing views are written one corner a session, since a session with both gives the fast view the slow arcs.
+# The slice is built on the routed bank. ABSTRACT_STAGE=3_place gives a trial of the slice on the placed one.
+ABSTRACT_STAGE ?= 6_final
 $(ABSTRACT)/abstract.md5: FORCE
-	$(call stamp,flow/llc_bank_abstract.tcl)
-$(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/3_place.odb $(ABSTRACT)/abstract.md5
-	$(BANK) run RUN_SCRIPT=flow/llc_bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(ABSTRACT)
+	$(call stamp,flow/llc_bank_abstract.tcl,ABSTRACT_STAGE $(ABSTRACT_STAGE))
+$(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT)/abstract.md5
+	$(BANK) run RUN_SCRIPT=flow/llc_bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(ABSTRACT) \
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
 $(ABSTRACT)/llc_bank.lef: $(ABSTRACT)/llc_bank_slow.lib
 
@@ -108,6 +135,32 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESU
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+llc_slice-cts: $(SLICE_RESULTS)/4_cts.odb
+llc_slice-global-route: $(SLICE_RESULTS)/5_1_grt.odb
+llc_slice-route: $(SLICE_RESULTS)/5_route.odb
+llc_slice-final: $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_RESULTS)/4_cts.md5: FORCE
+	$(call stamp,flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_final_report.tcl)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/4_cts.md5
+	$(SLICE_BACKEND) do-4_1_cts do-4_cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_BACKEND) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_BACKEND) do-finish do-gds
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+
+# Bump sites for the slice's drop analysis, generated from its floorplan and committed. Run it after
+# llc_slice-floorplan whenever the grid changes.
+bumps:
+	FLOORPLAN_DATABASE=$(SLICE_RESULTS)/2_floorplan.odb BUMP_FILE=signoff/llc_slice_bumps.toml \
+		openroad -no_init -exit flow/bump_sites.tcl
 
 FORCE:
 

@@ -1,14 +1,15 @@
-# Abstract of the placed bank for the slice: its LEF and the timing view of the one corner in CORNERS
+# Abstract of the bank for the slice: its LEF and the timing view of the one corner in CORNERS
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # View constraints
 # The view holds the bank's own delays only. Port budgets and uncertainty belong to the slice's timing and OCV
 # derates are applied there to the bank's arcs, so all three are left out here, and so is the driver on clk,
 # which write_timing_model would add to every arc.
-set flow_sdc [open $::env(RESULTS_DIR)/3_place.sdc]
+set flow_sdc [open $::env(RESULTS_DIR)/$stage.sdc]
 set view_sdc_name $::env(OBJECTS_DIR)/abstract_$::env(CORNERS).sdc
 set view_sdc [open $view_sdc_name w]
 while {[gets $flow_sdc line] >= 0} {
@@ -20,8 +21,16 @@ close $flow_sdc
 close $view_sdc
 read_sdc $view_sdc_name
 
+# Parasitics
+# The routed bank is read with the extracted parasitics of its final report and its built tree. The placed
+# bank is estimated, and its clock is ideal.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ABSTRACT_DIR)
@@ -32,12 +41,14 @@ write_timing_model -library_name llc_bank_$::env(CORNERS) $view
 # write_timing_model counts the unbuffered clock nets of a placed bank as tree latency (745 ps at SS), and an
 # ideal clock at the slice then moves every arc of the bank that much earlier. Until the tree is built, the
 # view's clock tree paths are set to zero, so that both levels see the same ideal clock.
-set stream [open $view]
-set text [read $stream]
-close $stream
-regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
-regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
-set stream [open $view w]
-puts -nonewline $stream $text
-close $stream
+if {$stage ne "6_final"} {
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
+  regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
+  set stream [open $view w]
+  puts -nonewline $stream $text
+  close $stream
+}
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/llc_bank.lef

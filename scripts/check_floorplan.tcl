@@ -216,7 +216,15 @@ foreach bterm [$block getBTerms] {
       lappend failures "scan_in\[$index\] reaches $bank_name/[[$iterm getMTerm] getName]"
       continue
     }
-    set ends [dict get [scan_reach [[[$iterm getInst] findITerm "scan_out\[$bank_bit\]"] getNet]] port]
+    set reach [scan_reach [[[$iterm getInst] findITerm "scan_out\[$bank_bit\]"] getNet]]
+
+    # End stage at the top
+    if {[llength [dict get $reach flop]] == 1 && ![llength [dict get $reach port]]} {
+      set stage [lindex [dict get $reach flop] 0]
+      dict set on_chain $stage $index
+      set reach [scan_reach [[$stage findITerm QN] getNet]]
+    }
+    set ends [dict get $reach port]
     if {$ends ne [list "scan_out\[$index\]"]} {
       lappend failures "$bank_name/scan_out\[$bank_bit\] reaches [expr {[llength $ends] ? [join $ends] : "no port"}], not scan_out\[$index\]"
     }

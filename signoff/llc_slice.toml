@@ -1,5 +1,5 @@
 # Sign-off of the slice top, with the four banks as one hardened block
-include = "signoff/llc_slice.limits.toml"
+include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice_bumps.toml"]
 design = "designs/llc_slice.json"
 
 # Views of the placed bank. CI's early run sets bank_views to a folder that holds none, since its netlist

@@ -78,7 +78,9 @@ $(BANK_RESULTS)/4_cts.md5: FORCE
 $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/4_cts.md5
 	$(BANK_BACKEND) do-4_1_cts do-4_cts
 
-$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+$(BANK_RESULTS)/5_1_grt.md5: FORCE
+	$(call stamp,flow/llc_bank_global_route.tcl)
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/5_1_grt.md5
 	$(BANK_BACKEND) do-5_1_grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
@@ -163,6 +165,9 @@ bumps:
 		openroad -no_init -exit flow/bump_sites.tcl
 
 FORCE:
+
+# Netlist simulations of scan shift and four-state reset
+include checks.mk
 
 # Protocol models
 model:

@@ -100,9 +100,9 @@ Shift runs at 100 MHz (10 ns). Each chain holds at most 1,500 flops, and the
 chains of one level are within 10% of each other in length. ``scan_en`` also
 enables every clock gate, so every flop shifts. While ``scan_en`` is high every
 ready and valid output is low, and the slice must be reset after scan before
-functional use. The top has 14 chains and each bank 5. Each bank chain ends in
-one more flop at the top, beside its ``scan_out`` pin, so a bank chain is one
-flop longer at the slice's pins than inside the bank. The chain lengths of the
+functional use. The top has 14 chains and each bank 5. Every chain ends in one
+more flop at the top, beside its ``scan_out`` pin, so a bank chain is one flop
+longer at the slice's pins than inside the bank. The chain lengths of the
 last placement stand in the run records. Each chain is stitched by location and ends near its pins.
 ``SDFHx1`` has only an inverted output, so a pattern leaves a chain of odd
 length inverted.

@@ -13,6 +13,13 @@ where both valid and ready are high. A sender must hold its payload and keep
 valid high until the transfer, and valid must not depend combinationally on
 ready. Line addresses are byte addresses shifted right by six.
 
+The control outputs are the valid, ready and credit signals. They are known
+(0 or 1) in every cycle once the ports are open after a reset. Everything else
+on a channel is its payload, including ``kind``, ``last`` and ``error`` fields,
+and is defined only in a cycle whose valid is high. A payload output may be
+unknown after reset until its channel's first transfer, because the payload
+registers have no reset, as is usual for valid/ready channels.
+
 Address split
 -------------
 

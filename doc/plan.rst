@@ -727,13 +727,13 @@ level's flops in a snake of 6 um columns across the short side of the core, up
 one column and down the next, and cuts the snake into chains whose lengths
 differ by one flop at most. Each chain ends at its end nearer its pins,
 because ``scan_out`` is timed in the functional mode, and no chain ends on a
-flop that samples ``rst_n``. A bank's chain leaves the bank about 350 ps after
-the bank's clock, and an east bank's pins are over 400 um from the top's
-``scan_out`` pins, which the functional port budget cannot hold. So each bank
-chain ends in one more scan flop at the top, ``scan_end_stage_<bit>``, placed
-beside its ``scan_out`` pin, with ``D`` and ``SI`` both on the bank's
-``scan_out``. A bank chain seen from the slice's pins is one flop longer than
-inside the bank. ``SDFHx1`` has only ``QN``, so each flop shifts in
+flop that samples ``rst_n``. At the top that is not enough. A bank's chain
+leaves the bank about 350 ps after the bank's clock, an east bank's pins are
+over 400 um from the top's ``scan_out`` pins, and the top's own chains in the
+east end as far away, which the functional port budget cannot hold. So every
+chain of the slice ends in one more scan flop, ``scan_end_stage_<bit>``, placed
+beside its ``scan_out`` pin, with ``D`` and ``SI`` both on what drove the pin.
+A chain seen from the slice's pins is one flop longer than without it. ``SDFHx1`` has only ``QN``, so each flop shifts in
 the inverse of the one before it, and a pattern leaves a chain of odd length
 inverted. A chain holds at most 1,500 flops, and the chains of one level are
 within 10% of each other. At that limit the top's flops need at least 11

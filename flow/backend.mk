@@ -5,13 +5,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))$(LEVEL).mk
 # Clock tree and repair
 # Port budgets count from the built tree, so the SDC is read again after it and repair runs in our hook.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R
+# BUFx12f alone, and leaf clusters of up to 40 sinks within 120 um. In trials on the placed bank the
+# stock clusters gave 366 to 485 ps at SS (mean 423), these 344 to 480 (mean 399).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_R \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export SKIP_REPORT_METRICS = 1
+ifeq ($(LEVEL),llc_bank)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/llc_bank_global_route.tcl
+endif
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

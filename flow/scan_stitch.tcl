@@ -165,47 +165,51 @@ foreach index $ports {
 puts [format "Scan: %d flops in %d chains, %.0f um between flops" [llength $order] $chain_count \
   [expr {double($wire) / $units}]]
 
-# End stages of the hardened blocks' chains
-# A bank's chain leaves its scan_out about 350 ps after the bank's clock, and an east bank's pin is over
-# 400 um from the top's port, which the port's output budget cannot hold. A scan flop beside the port,
-# with D and SI both on the bank's scan_out, ends the chain there and leaves only a short wire to the port.
-set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
-set clock_net [[$block findBTerm clk] getNet]
-set enable_net [[$block findBTerm scan_en] getNet]
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index] || $index in $ports} continue
-  set out_net [$bterm getNet]
-  set block_pin ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set block_pin $iterm
+# End stages at the top
+# A bank's chain leaves its scan_out about 350 ps after the bank's clock, an east bank's pin is over
+# 400 um from the top's port, and the top's own chains in the east end as far away. The port's output
+# budget holds none of them. So at a level with hardened blocks, every chain ends in a scan flop beside
+# its port, with D and SI both on what drove the port. Global placement may already have buffered the
+# long wire, so that driver is a buffer, a chain's flop or the block's pin.
+set has_blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match llc_* [[$inst getMaster] getName]]} {
+    set has_blocks 1
+  }
+}
+if {$has_blocks} {
+  set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+  set clock_net [[$block findBTerm clk] getNet]
+  set enable_net [[$block findBTerm scan_en] getNet]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    set out_net [$bterm getNet]
+    set driver [lindex [$out_net getITerms] 0]
+    if {[llength [$out_net getITerms]] != 1 || ![$driver isOutputSignal]} {
+      utl::error FLW 933 "scan_out\[$index\] has another load or no single driver"
     }
-  }
-  if {$block_pin eq "" || [llength [$out_net getITerms]] != 1} {
-    utl::error FLW 933 "scan_out\[$index\] is not driven by a hardened block's pin alone"
-  }
 
-  set chain_net [odb::dbNet_create $block "scan_chain_${index}_block_out"]
-  $block_pin disconnect
-  $block_pin connect $chain_net
-  set stage [odb::dbInst_create $block $flop_master "scan_end_stage_$index"]
-  [$stage findITerm D] connect $chain_net
-  [$stage findITerm SI] connect $chain_net
-  [$stage findITerm SE] connect $enable_net
-  [$stage findITerm CLK] connect $clock_net
-  set stage_net [odb::dbNet_create $block "scan_end_stage_${index}_out"]
-  [$stage findITerm QN] connect $stage_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $stage_net
-  [$buffer findITerm Y] connect $out_net
+    set chain_net [odb::dbNet_create $block "scan_chain_${index}_end"]
+    $driver disconnect
+    $driver connect $chain_net
+    set stage [odb::dbInst_create $block $flop_master "scan_end_stage_$index"]
+    [$stage findITerm D] connect $chain_net
+    [$stage findITerm SI] connect $chain_net
+    [$stage findITerm SE] connect $enable_net
+    [$stage findITerm CLK] connect $clock_net
+    set stage_net [odb::dbNet_create $block "scan_end_stage_${index}_out"]
+    [$stage findITerm QN] connect $stage_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_end_buffer_$index"]
+    [$buffer findITerm A] connect $stage_net
+    [$buffer findITerm Y] connect $out_net
 
-  lassign [scan_pin_centre $bterm] x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$flop_master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$flop_master getHeight])}]
-  $stage setLocation $x $y
-  $stage setPlacementStatus PLACED
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Scan: end stage of scan_out\[%d\] after %s/%s" $index [[$block_pin getInst] getName] \
-    [[$block_pin getMTerm] getName]]
+    lassign [scan_pin_centre $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$flop_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$flop_master getHeight])}]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Scan: an end stage beside every scan_out port"
 }

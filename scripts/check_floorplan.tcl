@@ -399,6 +399,25 @@ if {$level eq "llc_bank"} {
   }
 }
 
+# SLVT share
+# The plan allows SLVT for at most 35% of the placed standard cells of every level.
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$master isCover] || [$master isFiller] ||
+      [$master getType] eq "CORE_WELLTAP"} continue
+  incr standard_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$standard_cells ? 100.0 * $slvt_cells / $standard_cells : 0.0}]
+lappend notes [format "%d of %d placed cells SLVT (%.1f%%)" $slvt_cells $standard_cells $slvt_share]
+if {$slvt_share > 35.0} {
+  lappend failures [format "SLVT cells are %.1f%% of the placed cells, at most 35%% allowed" $slvt_share]
+}
+
 foreach note $notes {
   puts "Floorplan: $note"
 }

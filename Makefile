@@ -101,6 +101,14 @@ $(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT)/ab
 
 $(ABSTRACT)/llc_bank.lef: $(ABSTRACT)/llc_bank_slow.lib
 
+# The slice's floorplan and placement read the bank's LEF, and its clock tree and later stages read the timing
+# views too. Each side is redone only when the content of what it reads changes. The routed bank's LEF
+# matches the placed bank's, since both take M1 to M6 whole, so its views rebuild the slice from the tree on.
+$(ABSTRACT)/lef.md5: $(ABSTRACT)/llc_bank.lef
+	$(call stamp,$<)
+$(ABSTRACT)/views.md5: $(ABSTRACT)/llc_bank_slow.lib $(ABSTRACT)/llc_bank_typical.lib $(ABSTRACT)/llc_bank_fast.lib
+	$(call stamp,$^)
+
 # Slice
 # Its synthesis reads the bank as a black box with the ports of its RTL, so the netlist needs no bank views.
 llc_slice-netlist: $(SLICE_RESULTS)/1_2_yosys.v
@@ -120,8 +128,7 @@ $(SLICE_RESULTS)/1_2_yosys.md5: FORCE
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_RESULTS)/1_2_yosys.md5
 	$(SLICE) do-yosys-canonicalize do-yosys
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v $(ABSTRACT)/llc_bank.lef $(ABSTRACT)/llc_bank_slow.lib \
-		$(ABSTRACT)/llc_bank_typical.lib $(ABSTRACT)/llc_bank_fast.lib
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v $(ABSTRACT)/lef.md5
 	$(SLICE) do-1_synth
 
 $(SLICE_RESULTS)/2_floorplan.md5: FORCE
@@ -145,7 +152,7 @@ llc_slice-final: $(SLICE_RESULTS)/6_final.gds
 
 $(SLICE_RESULTS)/4_cts.md5: FORCE
 	$(call stamp,flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_final_report.tcl)
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/4_cts.md5
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/4_cts.md5 $(ABSTRACT)/views.md5
 	$(SLICE_BACKEND) do-4_1_cts do-4_cts
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb

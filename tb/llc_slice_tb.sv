@@ -705,9 +705,30 @@ module llc_slice_tb;
     memory.writeback_hold = 0;
     wait_idle();
 
-    // A replace that waits for a writeback buffer holds back a new allocation of its old sector, in each bank
-    for (int bank = 0; bank < 4; bank++)
-      waiting_replace(bank, 112 + 8 * bank);
+    // One miss at a time behind the writebacks of its own line and of the sector it evicts, three times over, so
+    // that each of the three miss queue entries of bank 3 holds one of them. A writeback of bank 2 goes first and
+    // stays in the mem_wb_ register, so that the miss must wait for lines that are still inside the slice.
+    for (int k = 0; k < 3; k++) begin
+      a = make_line(32'h543, 56 + k, 3);
+      b = make_line(32'h544, 56 + k, 3);
+      write(a, random_line());
+      write(make_line(32'h545, 60 + k, 2), random_line());
+      wait_idle();
+      memory.writeback_hold = 1;
+      write(make_line(32'h546, 60 + k, 2), random_line());
+      repeat (40) @(posedge clk);
+      write(b, random_line());
+      read(a);
+      repeat (150) @(posedge clk);
+      memory.writeback_hold = 0;
+      wait_idle();
+    end
+
+    // A replace that waits for a writeback buffer holds back a new allocation of its old sector, in each bank and
+    // in each entry of the bank's retry queue
+    for (int fillers = 0; fillers < 4; fillers++)
+      for (int bank = 0; bank < 4; bank++)
+        waiting_replace(bank, 112 + 8 * (4 * fillers + bank), fillers);
     configure_and_wait(SELECT_TAG_MASK, 8'hff);
 
     // Writes to bank 2 with long gaps between their beats, among reads that wait for slow fills
@@ -724,21 +745,35 @@ module llc_slice_tb;
     requester.split_maximum = 0;
   endtask
 
-  // Five dirty evictions of the bank fill its writeback buffers and the queues behind them, so that the replace of
-  // sector 580 waits in the bank. Sector 580 then comes back in tag way 1 and must not read stale memory.
-  task automatic waiting_replace(int bank, int set);
+  // Dirty evictions fill the bank's writeback buffers and the queues behind them, so that the replace of sector 580
+  // waits in the bank. Sector 580 then comes back in tag way 1 and must not read stale memory. A west bank's
+  // writebacks also pass the west column's output queue, so they take one eviction more to fill.
+  // Re-reads of a line whose fill is slow wait in the lowest entries of the retry queue, one for each filler, so that
+  // the replace waits in a higher entry. With three fillers the queue is full, and the new allocation of 580 is
+  // checked against the replace once the slow fill has let the fillers go.
+  task automatic waiting_replace(int bank, int set, int fillers);
     line_address_t line = make_line(32'h580, set, bank);
+    line_address_t slow = make_line(32'h5a0, set + 7, bank);
+    int evictions = bank < 2 ? 5 : 4;
 
-    // Dirty lines of sector 580 and of five others in tag way 0
+    // Dirty lines of sector 580 and of the sectors to evict, all in tag way 0
     configure_and_wait(SELECT_TAG_MASK, 8'h01);
     write(line, random_line());
-    for (int k = 1; k <= 5; k++)
+    for (int k = 1; k <= evictions; k++)
       write(make_line(32'h590, set + k, bank), random_line());
     wait_idle();
 
-    // Their evictions, with writebacks held back
+    // Fillers
+    set_memory(200, 200);
+    read(slow);
+    repeat (40) @(posedge clk);
+    for (int k = 0; k < fillers; k++)
+      read(slow);
+    repeat (20) @(posedge clk);
+
+    // Evictions, with writebacks held back
     memory.writeback_hold = 1;
-    for (int k = 1; k <= 5; k++)
+    for (int k = 1; k <= evictions; k++)
       read(make_line(32'h591, set + k, (bank + 1) % 4));
     repeat (100) @(posedge clk);
 
@@ -746,9 +781,10 @@ module llc_slice_tb;
     read(make_line(32'h581, set, bank));
     configure(SELECT_TAG_MASK, 8'h02);
     read(line);
-    repeat (300) @(posedge clk);
+    repeat (400) @(posedge clk);
     memory.writeback_hold = 0;
     wait_idle();
+    set_memory(30, 60);
   endtask
 
   // Misses beyond one bank's buffers with every eviction slot busy
@@ -1175,8 +1211,9 @@ module llc_slice_tb;
   // Each bank's data set then holds at most eight lines, so no line leaves a bank unless the test moves it. With
   // thinned set, that sector's bank-1 line sits alone in data way 7 and a new bank-1 line of sector thickened
   // replaces it there. A ninth sector then misses under a tag-way mask without the excluded sectors' ways.
+  // With touch_neighbour set, a sector miss in the next tag set comes just before the ninth sector.
   task automatic replacement_case(string name, bit [7:0] tag_set, int counts [8], int order [8], bit [7:0] excluded,
-                                  int thinned = -1, int thickened = -1);
+                                  int thinned = -1, int thickened = -1, bit touch_neighbour = 0);
     int way_of [8];
     bit [7:0] mask = 8'hff;
     int expected;
@@ -1236,6 +1273,12 @@ module llc_slice_tb;
     wait_idle();
     expect_misses(misses_before, 0, $sformatf("%s, touches", name));
 
+    // An even and an odd tag set share a row of the state macros, and a write of one must leave the other alone
+    if (touch_neighbour) begin
+      read(make_line(32'h2200, tag_set + 1, 0));
+      wait_idle();
+    end
+
     // The ninth sector
     expected = choose_victim(mask, by_counts);
     foreach (way_of[i])
@@ -1277,7 +1320,51 @@ module llc_slice_tb;
     replacement_case("ties inside the mask", 23, '{1, 1, 2, 1, 2, 1, 1, 3}, '{0, 1, 3, 5, 6, 2, 4, 7}, 8'h41);
     replacement_case("count lowered by a line eviction", 24, '{2, 2, 3, 1, 3, 4, 2, 3}, '{1, 0, 2, 3, 4, 5, 7, 6},
                      8'h00, 6, 3);
+    replacement_case("all counts equal, odd neighbour touched", 26, '{1, 1, 1, 1, 1, 1, 1, 1},
+                     '{0, 2, 4, 6, 1, 3, 5, 7}, 8'h00, -1, -1, 1);
+    data_way_round_robin(6, 14);
   endtask
+
+  // Data-way victims in two data sets of every bank, with four data ways allowed
+  // Round robin takes the four ways in turn, so the last four lines allocated in a set must all be present, and
+  // the one before them must be gone. In each round the two sets of a bank miss back to back, so that the second
+  // command issues from the bank's queue and not from its port, and the sets take turns at being second.
+  task automatic data_way_round_robin(int first_set, int second_set);
+    int data_sets [2] = '{first_set, second_set};
+    longint unsigned misses_before;
+
+    configure_and_wait(SELECT_DATA_MASK, 8'h0f);
+    for (int round = 0; round < 12; round++) begin
+      for (int bank = 0; bank < 4; bank++)
+        for (int k = 0; k < 2; k++)
+          read(round_robin_line(round, data_sets[(round + k) % 2], bank));
+      wait_idle();
+    end
+
+    // The last four rounds hit
+    misses_before = miss_requests;
+    for (int round = 8; round < 12; round++)
+      for (int bank = 0; bank < 4; bank++)
+        foreach (data_sets[k])
+          read(round_robin_line(round, data_sets[k], bank));
+    wait_idle();
+    expect_misses(misses_before, 0, "data-way round robin, the last four lines of each set");
+
+    // The round before them misses
+    misses_before = miss_requests;
+    for (int bank = 0; bank < 4; bank++)
+      foreach (data_sets[k]) begin
+        read(round_robin_line(7, data_sets[k], bank));
+        wait_idle();
+      end
+    expect_misses(misses_before, 8, "data-way round robin, the line before the last four");
+    configure_and_wait(SELECT_DATA_MASK, 8'hff);
+  endtask
+
+  // Round r uses a new sector, in the tag set of C2 = r % 4, so that no tag set holds more than three of them
+  function automatic line_address_t round_robin_line(int round, int data_set, int bank);
+    return make_line(32'h3000 + round, data_set + 64 * (round % 4), bank);
+  endfunction
 
   // Random mixes with back-pressure on both sides
   task automatic run_random();

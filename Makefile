@@ -176,6 +176,30 @@ FORCE:
 # Netlist simulations of scan shift and four-state reset
 include checks.mk
 
+# Flat timing of the routed slice with its banks, one corner a session
+.PHONY: flat-timing signoff
+flat-timing:
+	mkdir -p build/flat_timing
+	status=0; \
+	for corner in slow fast; do \
+		FLAT_CORNER=$$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+			> build/flat_timing/$$corner.log 2>&1 || status=1; \
+		grep -E '^Flat|^FLAT' build/flat_timing/$$corner.log; \
+	done; \
+	exit $$status
+
+# Sign-off of both levels from a clean checkout: layouts, the signoff command, then our own checks
+signoff: llc_bank-final llc_slice-final
+	status=0; \
+	signoff run signoff/llc_bank.toml || status=1; \
+	signoff run signoff/llc_slice.toml || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan-slice || status=1; \
+	exit $$status
+
 # Protocol models
 model:
 	$(MAKE) -C model
@@ -215,8 +239,8 @@ check-floorplan-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 # early run reads the black-box netlist with no bank views, since those in build/ may be from another checkout.
 ci:
 	status=0; \
-	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants --out build/ci/llc_bank || status=1; \
-	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants --out build/ci/llc_slice || status=1; \
+	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/llc_bank || status=1; \
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/llc_slice || status=1; \
 	$(MAKE) llc_bank-global-place || status=1; \
 	signoff run signoff/llc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb || status=1; \
 	$(MAKE) llc_slice-netlist || status=1; \

@@ -76,7 +76,7 @@ pass.
 Part-select in the written-back RTL
 -----------------------------------
 
-In the first run the slice's check stopped at first without a count, because the new
+In the first run the slice's check stopped without a count, because the new
 ``test=replacement`` run failed on the RTL as Yosys writes it back, though it
 passed on the RTL itself. The cause was an indexed write such as
 ``counts_noted[4*t2_way +: 4] = level_noted``, which Yosys writes back as a

@@ -209,3 +209,16 @@ the title of their run record. A run marked "planned" does not exist yet.
        set in that bank.
      - ``test=collisions`` (a waiting ``replace`` whose old sector comes back
        in another way)
+   * - F2
+     - The plan lets a write's command and data meet in the bank in either
+       order. A third write command that arrives ahead of its data while
+       both write queue slots are taken is attached to a slot in use, and
+       the later data overwrites the other write's line. Found by the bank's
+       own bench with random traffic.
+     - serious for a top other than ours
+     - None in the RTL. The interface restricts a command that runs ahead of
+       its data to a top that holds the two data credits, which our top always
+       meets, since it sends the data at acceptance.
+     - bank bench ``test=protocol`` (command and data apart in both orders,
+       two commands ahead of their data) and ``test=random``, which sends a
+       command first only within the rule

@@ -415,7 +415,17 @@ port                       direction  width  meaning
 =========================  =========  =====  ================================================
 
 Credits start full after reset: 4 commands, 4 write data beats, 6 response
-beats, 2 writeback beats and 4 notes.
+beats, 2 writeback beats and 4 notes. While the bank's port is closed, in
+reset up to its first open edge and while ``scan_en`` is high, ``rd_valid``,
+``note_valid``, ``cmd_credit`` and ``wr_credit`` are low.
+
+A write's two data beats may reach the bank before, with or after its command.
+The top sends them at acceptance, so they never come later than the command.
+A command may run ahead of its data only while the top holds the two write
+data credits for that data, because the write data queue pairs a command
+with the slot that its data will fill and has only two slots. A bank that
+received a third write command ahead of its data with both slots taken would
+attach it to a slot in use.
 
 Commands
 ~~~~~~~~
@@ -451,5 +461,6 @@ Every invalidate and replace is answered by exactly one ``invalidated`` note,
 whether or not a line was present, with ``note_dirty`` high when writeback data
 follows. A line allocation sends ``evicted`` for a valid victim, then
 ``installed``, then, for a read, ``miss``. The writeback data of dirty
-``evicted`` and ``invalidated`` notes follows on ``rd_`` in the same order as
-the notes.
+``evicted`` and ``invalidated`` notes leaves on ``rd_`` in the same order as
+the notes. Only the order is kept, so while note credits are held back the
+data can leave before its note.

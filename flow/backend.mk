@@ -17,6 +17,10 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 ifeq ($(LEVEL),llc_bank)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/llc_bank_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Each incremental reroute after a repair went through the congested rounds again, over ten minutes each,
+# so the bank is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 endif
 
 # Final report

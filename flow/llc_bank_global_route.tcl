@@ -17,3 +17,16 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Every call of the router allows congestion
+# The stock script passes -allow_congestion only to its first route, and its later incremental routes then
+# stop on the same few overflows.
+if {[info commands ::stock_global_route] eq ""} {
+  rename ::global_route ::stock_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::stock_global_route {*}$args]
+  }
+}

@@ -1,21 +1,24 @@
 Mutant check of both levels
 ===========================
 
-``signoff run --only mutants`` ran at both levels on the bench of commit
-``c6fc241`` with the new sequences below. The slice's draw covers every
-module, and the bank's draw covers the bank's modules, simulated where the bank
-stands in the slice bench. The control groups pass at both levels. The slice
-passes its group over all modules, and the bank still misses it::
+``signoff run --only mutants`` ran at both levels. The slice's draw covers
+every module. The bank's draw covers the bank's modules, simulated where the
+bank stands in the slice bench and, since this pass, in a bench of the bank
+alone (``tb/llc_bank_tb.sv``, an extra bench of the bank's sign-off). The
+control groups pass at both levels, and so do the groups over all modules::
 
    llc_slice  pass all: 28 of 30 caught (2 others proved equivalent, 1 set aside)
-   llc_bank   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   llc_bank   pass all: 27 of 30 caught
 
-The bank's miss stands in ``signoff/pending``. Before these sequences the
-counts were 25 of 30 at the slice and 21 of 30 at the bank (the first run, on commit
-``7d67325``). In CI the slice once counted 26, because whether mutant 4 (bank
-2's credit compare, bit 0) is proved equivalent within the time limit depends
-on the machine. The compare does not use that bit, so the mutant is
+Before these benches the counts were 25 of 30 at the slice and 21 of 30 at the
+bank (the first run, on commit ``7d67325``), and the slice bench alone took
+the bank to 24. In CI the slice once counted 26, because whether mutant 4
+(bank 2's credit compare, bit 0) is proved equivalent within the time limit
+depends on the machine. The compare does not use that bit, so the mutant is
 equivalent either way.
+
+Note that an extra bench does not count at a release, where the bank binds at
+24 of 30 by the slice bench alone until the bank's bench becomes its own.
 
 New sequences
 -------------
@@ -40,34 +43,47 @@ retry entry                              zero to three re-reads of a slow line, 
 The round-robin check asks only what every round robin guarantees, because the
 plan does not fix the pointer's reset value or which invalid way fills first.
 
+The bank's own bench drives the bank's ports as the top does, with a model of
+the top's tag ways, all five credit loops and a controller that returns fills
+in a random interleave. It checks every read beat, acknowledgement, writeback
+and note against its reference, and memory at the end of each run.
+
+================  ==================================================================  ==========
+run               what it checks                                                      catches
+================  ==================================================================  ==========
+protocol          hits, misses, writes, replaces, invalidates (discard too), a full    8, 18
+                  data set, slow and marked fills, fills out of order, data-way
+                  masks, write command and data apart in both orders
+random, seed 1    mixed traffic over three data sets with changing back-pressure
+reset             valid and credit outputs low while the port is closed, in five       12
+                  resets in mid-traffic and in scan, and an access at the first
+                  open edge
+================  ==================================================================  ==========
+
+While writing it, random traffic found that a third write command ahead of its
+data, with both write queue slots taken, is attached to a slot in use. Our top
+never sends a command ahead of its data, and the interface now restricts that
+order (review row F2).
+
 Survivors
 ---------
 
 =====  ========================================================  =================================================
-level  mutant                                                    why the slice bench does not reach it
+level  mutant                                                    why no bench reaches it
 =====  ========================================================  =================================================
 slice  bank 0's ``rd_valid`` not closed by its own port state    differs only while the bank's port is closed,
-                                                                 in scan or in the cycle before the bank's flops
-                                                                 clear, when the top is in reset
+                                                                 when the top is in reset or in scan too (the
+                                                                 bank bench catches it at the bank)
 slice  PLRU macro write mask, bit 8 of ``wmask_in``              the PLRU tree uses bits 0 to 6 only, so the
                                                                  mutant is equivalent
 bank   write queue's slot clock gate on an inverted clock        moves a capture half a cycle earlier, which a
                                                                  zero-delay run does not show
-bank   write queue, data before its command                      the top always sends write data at acceptance,
-                                                                 before the command reaches B1
 bank   writeback buffer, low beat present stuck at 1             the high beat is always loaded after the low
                                                                  one, so the mutant is equivalent
-bank   ``wr_credit`` not closed by the port state                as for ``rd_valid`` above
-bank   reset value of the response flag in B2                    its extra beats come at bank edges 12 and 13,
-                                                                 during the sweep, with the port closed
-bank   ``invalidate discard`` writing back anyway                the memory side drops a discarded writeback as
-                                                                 well, so only timing changes
+bank   reset value of the response flag in B2                    its extra beats come during the sweep with the
+                                                                 port closed, and leave only ``rd_last`` at 1,
+                                                                 which is payload while ``rd_valid`` is low
 =====  ========================================================  =================================================
-
-A bench of the bank alone could reach the write queue's data-before-command
-case, and the two port-state cases if the interface defined the bank's outputs
-while its port is closed. It is not written, so the bank's miss stays on the
-pending list.
 
 The control groups' own survivors (three at the slice, two at the bank) are
 listed in each run's ``mutants.csv`` and need no entry, since those groups

@@ -57,3 +57,9 @@ load_ff = 10.0
 synth = "build/llc_bank/results/asap7/llc_bank/base/1_2_yosys.v"
 odb = "build/llc_bank/results/asap7/llc_bank/base/6_final.odb"
 gds = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"
+
+# The bank driven alone, as the top drives it, for the cases that the slice cannot send or see
+[[extra_bench]]
+top = "llc_bank_tb"
+files = ["tb/llc_bench_package.sv", "tb/llc_bank_tb.sv"]
+plusargs = ["+test=protocol", "+test=random +seed=1", "+test=reset"]

@@ -31,7 +31,7 @@ stamp = mkdir -p $(@D); { md5sum $(1); echo '$(2)'; } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: llc_bank-synth llc_bank-floorplan llc_bank-global-place llc_bank-place llc_bank-timing llc_bank-repair-estimate llc_bank-abstract
-.PHONY: llc_bank-cts llc_bank-global-route llc_bank-route llc_bank-final
+.PHONY: llc_bank-cts llc_bank-global-route llc_bank-route llc_bank-final llc_bank-repair
 .PHONY: llc_slice-netlist llc_slice-synth llc_slice-floorplan llc_slice-place llc_slice-timing llc_slice-repair-estimate llc_slice-congestion
 .PHONY: llc_slice-cts llc_slice-global-route llc_slice-route llc_slice-final
 .PHONY: bumps model bench ci check-floorplan check-floorplan-slice pictures clean FORCE
@@ -90,14 +90,30 @@ $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
 	$(BANK_BACKEND) do-finish do-gds
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 
+# Repair of the routed bank as a stage of its own, in the flow variant repair, whose final database and GDS
+# are the ones signed off
+BANK_REPAIRED = build/llc_bank/results/asap7/llc_bank/repair
+llc_bank-repair: $(BANK_REPAIRED)/6_final.gds
+$(BANK_REPAIRED)/repair.md5: FORCE
+	$(call stamp,flow/llc_bank_repair.tcl)
+$(BANK_REPAIRED)/6_final.odb: $(BANK_RESULTS)/6_final.odb $(BANK_REPAIRED)/repair.md5
+	mkdir -p $(BANK_REPAIRED) build/llc_bank/logs/asap7/llc_bank/repair build/llc_bank/reports/asap7/llc_bank/repair
+	$(BANK_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/llc_bank_repair.tcl RUN_LOG_NAME_STEM=6_0_repair
+	$(BANK_BACKEND) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
+$(BANK_REPAIRED)/6_final.gds: $(BANK_REPAIRED)/6_final.odb
+
 # Timing views are written one corner a session, since a session with both gives the fast view the slow arcs.
-# The slice is built on the routed bank. ABSTRACT_STAGE=3_place gives a trial of the slice on the placed one.
+# The slice is built on the routed bank. ABSTRACT_STAGE=4_cts lets it start from the bank after its tree, and
+# 3_place (ideal clock) places it.
 ABSTRACT_STAGE ?= 6_final
 $(ABSTRACT)/abstract.md5: FORCE
 	$(call stamp,flow/llc_bank_abstract.tcl,ABSTRACT_STAGE $(ABSTRACT_STAGE))
-$(ABSTRACT)/llc_bank_%.lib: $(BANK_RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT)/abstract.md5
-	$(BANK) run RUN_SCRIPT=flow/llc_bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* ABSTRACT_DIR=$(ABSTRACT) \
-		ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+# The routed bank's views come from the database that is signed off.
+ABSTRACT_VARIANT = base
+$(ABSTRACT)/llc_bank_%.lib: build/llc_bank/results/asap7/llc_bank/$(ABSTRACT_VARIANT)/$(ABSTRACT_STAGE).odb \
+		$(ABSTRACT)/abstract.md5
+	$(BANK) FLOW_VARIANT=$(ABSTRACT_VARIANT) run RUN_SCRIPT=flow/llc_bank_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
+		CORNERS=$* ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
 $(ABSTRACT)/llc_bank.lef: $(ABSTRACT)/llc_bank_slow.lib
 
@@ -215,7 +231,11 @@ BANK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t
 SLICE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_LEF)/fakeram7_256x34.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(CURDIR)/$(ABSTRACT)/llc_bank.lef
 
-pictures: runs/llc_bank_placed.png runs/llc_slice_placed.png
+pictures: runs/llc_bank_placed.png runs/llc_slice_placed.png runs/llc_bank_routed.png
+
+runs/llc_bank_routed.png: $(BANK_RESULTS)/6_final.odb flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd def=$(BANK_RESULTS)/6_final.def -rd lefs="$(BANK_LEFS)" \
+		-rd png=$@ -rd width=800 -rd height=320
 
 runs/llc_bank_placed.png: $(BANK_RESULTS)/3_place.odb flow/layout_picture.py
 	echo "read_db $<; write_def build/llc_bank/3_place.def" | openroad -no_init -exit

@@ -114,7 +114,9 @@ the title of their run record. A run marked "planned" does not exist yet.
      - minor
      - Top at most 240 ps to each bank pin, bank at most 300 ps with the M5
        wire estimate.
-     - "clock tree trial" (planned)
+     - run 22 "Bank clock tree" and run 31 "Slice clock tree and global
+       route", which miss both shares (bank 253 to 437 ps at SS, top about
+       550 ps to a bank pin with the stock tree), open
    * - R12
      - The top's flops, hold buffers and repeaters came to well over the
        planned 18,000 cells, and its chains were not balanced.
@@ -175,7 +177,9 @@ the title of their run record. A run marked "planned" does not exist yet.
      - serious
      - Port delays count from the mean arrival at the port registers, and the
        integration notes bind the neighbours to it within 100 ps.
-     - "clock tree trial" (planned)
+     - run 30, sign-off of the bank (its constraints read against the built
+       tree, port skew 106 ps at SS against 57 ps, open), and the slice's
+       tree (planned)
    * - S6
      - A reset of one cycle let a credit loaded by the bank just before its
        reset reach the top after the top's reset had ended.

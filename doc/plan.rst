@@ -784,9 +784,13 @@ In a bank the eight data macros stand upright along the outer edge as four
 pairs. The two macros of a pair are placed MY and R0, so that both pin columns
 face the channel between them, where that pair's address and data wiring
 meets. The band along the spine edge holds the command pipeline, the line buffers and the write
-data queue. The back-pointer macro lies (R90) in that band at the middle of the
-bank next to the ``cmd_`` pins, because it reads ``cmd_set`` straight from the
-port. The bank's pins are centred on its spine edge within 60% of its width.
+data queue. The back-pointer macro stands upright (MY) at the top of the
+channel between pairs 1 and 2, under the ``cmd_`` pins, because it reads
+``cmd_set`` straight from the port, with its pin column facing east into the
+channel. It first lay (R90) in the band, but then all of its M4 pins fell on
+one M4 track, and the detailed router could not reach them cleanly (runs 27
+and 29). The bank's pins are centred on its spine edge within 60% of its
+width.
 
 The spine holds, from west to east, the ingress and response registers, the
 west column interface under the west banks' pin spans, the tag and state macros
@@ -865,8 +869,10 @@ a core margin of 1.08 um at both levels, the bank's die width is twice its
 height plus the spine, plus one margin, less half the channel. With the spine
 at 95 um this gives a core of 287.8 x 97.7 um and a bank die of
 289.9 x 99.9 um, and run 15 measured 54.1% at global placement. The data
-macros take 84.0 um of the core's height and leave a band of 13.7 um, of which
-the lying back-pointer macro (8.36 um tall) and its two halos need 12.4 um.
+macros take 84.0 um of the core's height and leave a band of 13.7 um, which
+was sized to hold the back-pointer macro lying down (8.36 um tall) with its two
+halos. The macro now stands in a pair gap of about 27 um, so the band is free
+for logic, and the outline is kept.
 Across the width the eight data macros take 133.8 um and leave 154.0 um for
 the four pair channels and the gaps.
 

@@ -22,14 +22,16 @@ close $view_sdc
 read_sdc $view_sdc_name
 
 # Parasitics
-# The routed bank is read with the extracted parasitics of its final report and its built tree. The placed
-# bank is estimated, and its clock is ideal.
+# The routed bank is read with the extracted parasitics of its final report, the bank after its tree with
+# placement estimates, and both with the built tree. The placed bank is estimated, and its clock is ideal.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
@@ -41,7 +43,7 @@ write_timing_model -library_name llc_bank_$::env(CORNERS) $view
 # write_timing_model counts the unbuffered clock nets of a placed bank as tree latency (745 ps at SS), and an
 # ideal clock at the slice then moves every arc of the bank that much earlier. Until the tree is built, the
 # view's clock tree paths are set to zero, so that both levels see the same ideal clock.
-if {$stage ne "6_final"} {
+if {$stage eq "3_place"} {
   set stream [open $view]
   set text [read $stream]
   close $stream

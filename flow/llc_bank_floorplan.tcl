@@ -61,20 +61,21 @@ foreach pair $pair_list {
 }
 
 # Back-pointer macro
-# It reads the command's set straight from cmd_set, so it lies (R90) across the middle of the band,
-# under the cmd_ pins, with its pins facing down into the band's logic.
+# It stands upright (MY) at the top of the channel between pairs 1 and 2, below the cmd_ pins, with its
+# pin column facing east into the channel. Turned on its side in the band, as first planned, its M4 pins
+# fell on one M4 track and left about 800 routing markers that no round of the detailed router removed.
 set pointer [lindex $pointer_macros 0]
 set pointer_master [$pointer getMaster]
-set pointer_length [expr {double([$pointer_master getHeight]) / $units}]
-set pointer_depth [expr {double([$pointer_master getWidth]) / $units}]
+set pointer_width [expr {double([$pointer_master getWidth]) / $units}]
+set pointer_height [expr {double([$pointer_master getHeight]) / $units}]
 set data_top [expr {$core_bottom + double([$data_master getHeight]) / $units}]
-set pointer_x [expr {($core_left + $core_right - $pointer_length) / 2.0}]
-set pointer_y [expr {$core_top - $pointer_depth}]
-if {$pointer_y - $data_top < 2 * $halo} {
-  utl::error FLW 904 "Band above the data macros is too low for the back-pointer macro"
+set middle_left [expr {$core_left + 2 * $pair_width + $gap}]
+set middle_right [expr {$middle_left + $gap}]
+if {$middle_right - $middle_left < $pointer_width + 4 * $halo} {
+  utl::error FLW 904 "Channel between pairs 1 and 2 is too narrow for the back-pointer macro"
 }
-source $::env(FLOW_DIR)/lying_macro.tcl
-place_lying_macro $pointer $pointer_x $pointer_y R90
+place_macro -macro_name [$pointer getName] -location [list [expr {$middle_left + $halo}] \
+  [expr {$data_top - $pointer_height}]] -orientation MY
 
 # Pins
 # All pins sit on the spine edge within the middle 60% of its width, by interface from west to east, with

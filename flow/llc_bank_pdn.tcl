@@ -17,15 +17,7 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
-# Back-pointer macro
-source $::env(FLOW_DIR)/lying_macro.tcl
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    add_lying_macro_grid $inst
-  }
-}
-
-# Data macros
+# Data and back-pointer macros
 # Their supply rails are M4 stripes across the M5 straps, which connect straight down.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -2,11 +2,13 @@ Runs
 ====
 
 Each run that decided something, in order. Slack is functional mode at SS for
-setup and FF for hold, with ideal clocks and placement parasitics, before any
-setup repair. Overflow is the global placer's density overflow at its end,
-with its estimate of routing overflow (share of tiles) after it, and the
-global router's total overflow (GR) where it ran. Nothing is routed in detail
-yet, so there are no DRC counts. Area is standard cells and macros.
+setup and FF for hold. Up to placement it is with ideal clocks and placement
+parasitics, before any setup repair. At a clock tree it is with the built tree
+before repair, and hold is after repair. For a routed run it is sign-off's,
+with extracted parasitics, and DRC counts the detailed router's markers. Overflow is the global placer's
+density overflow at its end, with its estimate of routing overflow (share of
+tiles) after it, and the global router's total overflow (GR) where it ran.
+Area is standard cells and macros.
 
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow         DRC    area (um2)   record
@@ -34,6 +36,28 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 18   llc_bank   placement, B1 split   -5.9       -8.9         +5.2      0.19             n/a    15,101       final_placement.rst
 19   llc_slice  global route,         -137.1     -2,072       +20.7     GR 0             n/a    176,602      final_placement.rst
                 registered ports
+20   llc_bank   clock tree, scan_en   -400.1     n/a          n/a       n/a              n/a    n/a          bank_clock_tree.rst
+                timed, stopped
+21   llc_bank   clock tree, stock     -115.0     n/a          n/a       n/a              n/a    n/a          bank_clock_tree.rst
+                clusters, stopped
+22   llc_bank   clock tree, 40-sink   -123.6     n/a          +10.0     n/a              n/a    n/a          bank_clock_tree.rst
+                clusters
+23   llc_slice  placement trial,      -110.1     -938         +20.7     n/a              n/a    n/a          slice_end_stages.rst
+                bank end stages
+24   llc_slice  placement trial,      -74.7      -791         +20.7     n/a              n/a    n/a          slice_end_stages.rst
+                all end stages
+25   llc_bank   global route, 0.25    n/a        n/a          n/a       not converged    n/a    n/a          bank_route.rst
+26   llc_bank   global route, less    n/a        n/a          n/a       not converged    n/a    n/a          bank_route.rst
+                reserve on M5, M6
+27   llc_bank   global route, less    n/a        n/a          n/a       GR 381           n/a    n/a          bank_route.rst
+                reserve, no NDR
+28   llc_slice  placement             -79.1      -598         +5.2      n/a              n/a    n/a          slice_end_stages.rst
+29   llc_bank   detailed route of 27, -20.0      n/a          +10.0     GR 381           1,198  n/a          bank_route.rst
+                stopped
+30   llc_bank   routed, back-pointer  -91.8      -4,917       -92.2     GR 0             0      15,497       bank_signoff.rst
+                macro upright
+31   llc_slice  clock tree, global    -235.2     -6,192       n/a       n/a              n/a    n/a          slice_clock_tree.rst
+                route stopped
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is

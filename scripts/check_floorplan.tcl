@@ -292,7 +292,7 @@ if {$level eq "llc_bank"} {
     lappend failures [format "utilization is %.1f%%, the target is %s%% within 1 point" $utilization $target]
   }
 
-  # Data pairs back to back along the south edge, the back-pointer macro lying in the middle of the band
+  # Data pairs back to back along the south edge, the back-pointer macro upright between pairs 1 and 2
   set data {}
   foreach inst $macros {
     switch [[$inst getMaster] getName] {
@@ -311,14 +311,16 @@ if {$level eq "llc_bank"} {
       }
     }
   }
-  if {[$pointer getOrient] ne "R90"} {
-    lappend failures "back-pointer macro is [$pointer getOrient], not lying R90"
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  if {[$pointer getOrient] ne "MY"} {
+    lappend failures "back-pointer macro is [$pointer getOrient], not upright MY"
   }
   set pointer_box [$pointer getBBox]
-  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  if {abs(([$pointer_box xMin] + [$pointer_box xMax]) / 2 - $middle) > 5 * $units ||
-      [$core yMax] - [$pointer_box yMax] > $units} {
-    lappend failures "back-pointer macro is not at the middle of the pin edge"
+  set west [lindex $data 3]
+  set east [lindex $data 4]
+  if {[$pointer_box xMin] < [[$west getBBox] xMax] || [$pointer_box xMax] > [[$east getBBox] xMin] ||
+      abs([$pointer_box yMax] - [[$west getBBox] yMax]) > $units} {
+    lappend failures "back-pointer macro is not at the top of the channel between pairs 1 and 2"
   }
 
   # Pins on the north edge within the middle 60%, clk at the centre

@@ -63,3 +63,10 @@ gds = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"
 top = "llc_bank_tb"
 files = ["tb/llc_bench_package.sv", "tb/llc_bank_tb.sv"]
 plusargs = ["+test=protocol", "+test=random +seed=1", "+test=reset"]
+
+# note_buffer carries a fill buffer index for up to three line buffers, the most that the plan allows.
+# With LINE_BUFFERS = 2 the index needs one bit, and its high bit is 0.
+[[allow]]
+what = "constant_output"
+names = ["note_buffer[1]"]
+reason = "fill buffer index sized for LINE_BUFFERS up to 3; with 2 buffers the high bit is always 0"

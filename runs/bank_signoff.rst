@@ -1,0 +1,57 @@
+Bank sign-off, first pass
+=========================
+
+``signoff run signoff/llc_bank.toml`` ran with every check on run 30, the bank
+routed with its back-pointer macro upright. The whole run took 8 minutes. It
+ended FAIL with 22 checks passed::
+
+   SIGNOFF FAIL llc_bank (not signed off): 22 passed; failed: structure, ir, slack, clocks, electrical, record;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Routing, DRC and LVS pass, and so do equivalence of the netlist with the RTL,
+the bench on the final netlist from three random starts and all ones, the
+crossings, the constraints and their exceptions, power (62.0 mW with the
+workload of the slice bench) and the mutants with the bank's own bench::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+
+Misses
+------
+
+==========  ==============================  ===========================================================
+check       figure                          cause
+==========  ==============================  ===========================================================
+slack       setup -91.8 ps at SS, 159       repaired only after the tree, where placement estimates
+            endpoints                       read about 90 ps better than the extraction
+slack       hold -82.7 to -92.2 ps, 15 to   an input register of the fill port clocked late, and scan
+            78 endpoints                    paths into the latest leaf at FF
+clocks      port skew 106 ps against 57     fill port registers behind a clock gate on the late side
+clocks      clock slew 221 ps at TT         leaf buffers loaded with up to 40 sinks (68 fF)
+            against 60
+electrical  slew 373 ps against 320 at 16   clock gate enables, not repaired after the route
+            pins
+ir          1.24% against 1%                the upright back-pointer macro, fed by two M5 straps
+structure   ``note_buffer[1]`` constant     the index is sized for three line buffers, now allowed
+                                            with its reason
+record      no row                          first run, recorded with ``--record``
+==========  ==============================  ===========================================================
+
+The worst setup path runs from a back-pointer target register to the retry
+queue's ready flags, launched by a leaf at 453 ps::
+
+   40   67.5053    0.0994    0.0896    0.4153 ^ clkbuf_leaf_33_clk_regs/Y (BUFx12f_ASAP7_75t_R)
+                   0.1510    0.0380    0.4533 ^ u_control.pointer_target[6]$_SDFFCE_PN0P_/CLK (SDFHx1_ASAP7_75t_R)
+
+That same leaf shows the slew problem, 151 ps at SS on a 40-sink net.
+
+What was not checked
+--------------------
+
+The DRC deck ran on 58 of the die's 290 windows, as sign-off draws them, and
+23,098 markers in 15 rules that stock blocks break too were not judged. The
+macros have no layout of their own and are taken as their LEF pins. Power and
+drop use the macros' power from the specification.

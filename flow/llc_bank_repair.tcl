@@ -34,7 +34,23 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+
+# Legalizing only what the repair added or resized
+# A first run legalized every cell, which moved 9,067 nets' worth of neighbours, and the incremental route
+# of them had not ended after 40 minutes. Unchanged cells are locked while the new ones find their sites.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net whose cells changed or moved

@@ -55,3 +55,30 @@ The DRC deck ran on 58 of the die's 290 windows, as sign-off draws them, and
 23,098 markers in 15 rules that stock blocks break too were not judged. The
 macros have no layout of their own and are taken as their LEF pins. Power and
 drop use the macros' power from the specification.
+
+Repair of the routed bank
+-------------------------
+
+``flow/llc_bank_repair.tcl`` (``make llc_bank-repair``) reads run 30's final
+database with its extracted parasitics for each corner, repairs slew, setup
+and hold, and reroutes only the nets whose cells changed. Its session read the
+same slack as sign-off, -91.8 ps setup and -101.5 ps hold. Both runs made the
+same repair before routing::
+
+   repair_design   21 buffers on 19 nets with slew or capacitance misses
+   setup           final +17.855 ps (estimated), 278 cells resized, 5 buffers, 20 clones, 84 pin swaps
+   hold            final -50.927 ps at u_control.port_set[0], 110 buffers (+1.0% area)
+
+Run 32 legalized every cell after the repair, which left 9,067 nets to route
+again, and its incremental global route had not ended after 40 minutes when
+it was stopped. Run 33 locks the unchanged cells while the new and resized
+ones are legalized, which left 4,601 nets. Its detailed route stopped in the
+third round with a pin that had lost its access point, on a net that the
+repair had not touched::
+
+   [ERROR DRT-1231] Pin u_fill_buffers.buffer\[0\].low\[106\]$_DFF_P_/SE does not have access point
+
+Neither run wrote a database, so sign-off stands on run 30. The next round
+must also destroy the wires of nets whose pins lose their access points, and
+its hold repair does not reach the last input-port misses, which need the
+port registers' clocks moved rather than buffers.

@@ -58,6 +58,10 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 macro upright
 31   llc_slice  clock tree, global    -235.2     -6,192       n/a       n/a              n/a    n/a          slice_clock_tree.rst
                 route stopped
+32   llc_bank   repair of 30,         +17.9      0            -50.9     n/a              n/a    n/a          bank_signoff.rst
+                stopped in reroute
+33   llc_bank   repair of 30, locked  +17.9      0            -50.9     n/a              n/a    n/a          bank_signoff.rst
+                legalizing, DRT-1231
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -70,6 +74,7 @@ and 13 are on the RTL that registers the bank ports, run 15 on the bank's RTL
 as it stood in the working tree during the run, and run 16 places the slice
 with the bank of run 15.
 
-Runs 18 and 19 are on commit 8154685. Their setup repair trial at placement
+Runs 32 and 33 give the repair's own estimates after it, before their routes
+stopped. Runs 18 and 19 are on commit 8154685. Their setup repair trial at placement
 gave +4.6 ps for the bank and -120.7 ps for the slice, all of the slice's
 misses beyond 17 ps on the east banks' scan outputs.

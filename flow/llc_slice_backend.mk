@@ -8,6 +8,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/llc_slice_clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_L -balance_levels \
   -sink_clustering_size 12 -sink_clustering_max_diameter 30 -macro_clustering_size 4 \
   -macro_clustering_max_diameter 30
+# The top's clock gates drive at most 12 registers each from an ICGx5, whose drive is 15% stronger than
+# the ICGx4's for the same clock pin load. Copies of ICGx4 with 16 registers spread over 30 um gave 69.9 ps
+# of clock slew at TT in run 47, against 60 ps.
+export CLOCK_GATE_GROUP_SIZE = 12
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
 # The top's leaves are padded to the latency of the banks' registers, which the slice's own script reads
 # from the bank clock pins and the bank's timing view.
 export CLOCK_TARGET_TCL = $(FLOW_DIR)/llc_slice_clock_target.tcl

@@ -8,12 +8,12 @@
 
 source $::env(FLOW_DIR)/pre_cts.tcl
 
-# Clock wires estimated as M6 at triple width
-# Most of the slice's clock wire is the trunk and the H, on M6 and M7 at triple width. The platform's M6
-# figures (11.86 ohm/um, 0.176 fF/um) are taken at a third of the resistance and 1.7 times the
-# capacitance. The factor for the capacitance extends the 1.35 that double width was given, as a part
-# that grows with the width (0.35) and a fringe part that does not (0.65).
-set_wire_rc -clock -resistance 3.953E-03 -capacitance 2.992E-01
+# Clock wires estimated as M6
+# The trunk and the H run on M6 and M7 at triple width, but most clock nets are the tree builder's, routed
+# as signals below the taps. Against sign-off's extraction of run 47, the platform's M6 figures put the
+# registers' groups within 9.3 ps (one standard deviation) of their place relative to the bank pins, and
+# the triple-width figures that were used before within 14.3 ps, with some east groups up to 64 ps late.
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -196,14 +196,28 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_BACKEND) do-finish do-gds
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 
-# Repair of the routed slice, as for the bank
+# Repair of the routed slice, as for the bank, then a hold round on its extraction
+# On run 47, the slice's repair read hold 29 to 32 ps better on its global routes than on the extraction
+# after its route (+10.0 against -22.0 ps at FF), on scan paths between registers of two clock taps, and
+# sign-off's setup 16.5 ps worse than its own (-10.4 against +6.1 ps). A hold margin of 35 ps made 17,602
+# endpoints to repair on run 51, so the repair keeps 10 ps, and the hold round mends the misses that the
+# extraction shows. Setup is repaired to 25 ps.
 SLICE_REPAIRED = build/llc_slice/results/asap7/llc_slice/repair
+SLICE_REPAIR_MARGINS = REPAIR_SETUP_MARGIN=25 REPAIR_HOLD_MARGIN=10
+# The hold round's target leaves the 4 to 6 ps by which flat timing reads hold worse than a block alone.
+SLICE_HOLD_TARGET = HOLD_TARGET=5
 llc_slice-repair: $(SLICE_REPAIRED)/6_final.gds
 $(SLICE_REPAIRED)/repair.md5: FORCE
-	$(call stamp,flow/route_repair.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc)
-$(SLICE_REPAIRED)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIRED)/repair.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run $(REPAIR) REPAIR_HOLD_MARGIN=10 REPAIR_DATABASE=$(SLICE_RESULTS)/6_final.odb \
-		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)
+	$(call stamp,flow/route_repair.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_REPAIR_MARGINS))
+$(SLICE_REPAIRED)/route/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIRED)/repair.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run $(REPAIR) $(SLICE_REPAIR_MARGINS) REPAIR_DATABASE=$(SLICE_RESULTS)/6_final.odb \
+		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)/route
+$(SLICE_REPAIRED)/hold.md5: FORCE
+	$(call stamp,flow/route_hold.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
+$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
+		CORNERS='slow typical fast' $(SLICE_HOLD_TARGET) HOLD_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
+		HOLD_SPEF=$(SLICE_REPAIRED)/route/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc HOLD_OUTPUT=$(SLICE_REPAIRED)
 $(SLICE_REPAIRED)/6_final.gds: $(SLICE_REPAIRED)/6_final.odb $(BANK_REPAIRED)/6_final.gds
 	$(SLICE_BACKEND) FLOW_VARIANT=repair do-gds
 

@@ -1,0 +1,73 @@
+Slice clock gates, clock estimate and hold round
+================================================
+
+Runs 50 to 53 take the slice of run 47 through its repair after the route
+and rebuild it from the tree with two fixes. Run 50 is the repair of run 47,
+run 51 the slice rebuilt from the tree on run 47's placement, run 52 a trial
+of a new hold round on run 50, and run 53 the repair of run 51.
+
+Repair of run 47
+----------------
+
+Run 50 repairs run 47 after its route with the bank's settings (setup margin
+10 ps, hold margin 10 ps). Sign-off's slack, clocks and electrical checks
+read::
+
+   fail setup/func/SS: -0.010431 ns ... read_pointer[1] to u_memory.mem_wb_data[173]; 1 of 38277 endpoints miss
+   fail hold/func/FF: -0.022021 ns ... entry[5].value[256] to ... entry[0].value[256] SI; 161 of 38277 endpoints miss
+   fail slew/func/TT: 68.625 ps (at most 60), u_column_east.wr_data[17]$_DFF_P_/CLK; 16 of 17012 pins over
+
+The repair's own timing on global routes had hold at +10.0 ps at FF before
+its route, and its extraction after the route read -22.0 ps. The worst path
+is a scan path between two entries of one response buffer, whose registers
+hang on different taps of the H. At FF the middle tap's leaf reaches the
+launching register at 269.4 ps, and the east tap's leaf reaches the capturing
+one at 364.6 ps, 95 ps later. The taps were balanced at SS, where the east
+path's 190 um column wire and the middle path's pad buffers take about the
+same time, but at FF the cells speed up and the wire does not. The global
+routes of the repair see less of that spread than the extraction does.
+
+Clock gates and the clock estimate
+----------------------------------
+
+Run 47's clock slew misses came from two clock gate copies, ICGx4 with 16
+registers spread over about 30 um, whose own output slew was 59.2 ps at TT
+and 62 to 70 ps at the pins. The slice's gate copies are now ICGx5 with at
+most 12 registers. The ICGx5 has the same clock pin load, and at 23 fF its
+output slew is 46.4 ps against 54.9 ps in the library.
+
+The tree stage estimated every clock wire as M6 at triple width, the trunk's
+rule. Most clock nets are the tree builder's, routed as signals below the
+taps, and the groups' arrivals on run 47 disagreed with sign-off's extraction
+by as much as 108 ps. We estimated run 47's routed slice with several wire
+settings and compared each group's mean arrival, relative to the bank pins,
+with the extraction:
+
+===========================  ================  ===============  ==============
+clock wire estimate          bank pins, error  groups, std dev  groups, range
+===========================  ================  ===============  ==============
+M6 at triple width (before)  +44.3 ps          14.3 ps          -13.9 to +63.7
+platform clock figure        +165.3 ps         15.3 ps          -69.0 to +38.2
+M5                           +64.4 ps          8.9 ps           -59.3 to +15.7
+M6 (after)                   +12.7 ps          9.3 ps           -49.5 to +17.2
+===========================  ================  ===============  ==============
+
+Run 51 builds the tree again with both changes. The 76 clock gates become
+1,792 copies, and the balance adds 2,210 pad buffers (929 in run 47). Its
+clock slew is 58.6 ps at TT, under the 60 ps limit, and port skew 47.3 ps at
+SS against 57.45 ps, from ``signoff run --only parasitics,clocks -D
+variant=base``. Flat timing of the unrepaired database reads:
+
+============================  ===============  ===============
+flat timing, before repair    run 47           run 51
+============================  ===============  ===============
+insertion at SS               615.8 ps         620.5 ps
+earliest pin at SS            485.8 ps         501.4 ps
+skew at SS                    130.0 ps         119.1 ps
+skew at FF                    144.8 ps         140.3 ps
+hold at FF                    -23.7 ps         -21.8 ps
+============================  ===============  ===============
+
+The latest pin is still a bank's ``b3_buffer[0]``, and the earliest is now an
+east response entry, on the middle tap. The skew at FF is the taps' spread
+described above, which the new estimate does not touch.

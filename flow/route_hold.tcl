@@ -79,13 +79,18 @@ report_corners "after the buffers"
 # Legalizing only the new cells
 # The new buffers keep one site clear on each side. The trial on run 50 stopped twice with DRT-1231 on the
 # scan enable pin of a register, which we take to be a pin that a new buffer abutted. That was not checked.
-set_placement_padding -masters BUFx2_ASAP7_75t_R -left 1 -right 1
 set locked {}
+set new_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [get_cells [$inst getName]]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

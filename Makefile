@@ -126,8 +126,9 @@ $(ABSTRACT)/llc_bank_%.lib: build/llc_bank/results/asap7/llc_bank/$(ABSTRACT_VAR
 $(ABSTRACT)/llc_bank.lef: $(ABSTRACT)/llc_bank_slow.lib $(ABSTRACT)/llc_bank_typical.lib $(ABSTRACT)/llc_bank_fast.lib
 
 # The slice's floorplan and placement read the bank's LEF, and its clock tree and later stages read the timing
-# views too. Each side is redone only when the content of what it reads changes. The routed bank's LEF
-# matches the placed bank's, since both take M1 to M6 whole, so its views rebuild the slice from the tree on.
+# views too. Each side is redone only when the content of what it reads changes. Note that the placed and
+# the repaired bank give LEFs of different content, so a slice placed on the placed bank's views is placed
+# again once the repaired bank's views arrive.
 $(ABSTRACT)/lef.md5: $(ABSTRACT)/llc_bank.lef
 	$(call stamp,$<)
 $(ABSTRACT)/views.md5: $(ABSTRACT)/llc_bank_slow.lib $(ABSTRACT)/llc_bank_typical.lib $(ABSTRACT)/llc_bank_fast.lib

@@ -93,6 +93,14 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 on 46
 49   llc_bank   905 MHz round 1 on    +6.1       0            +10.8     n/a              0      n/a          eco_rounds.rst
                 46, margin 25 ps
+50   llc_slice  repair of 47 after    -10.4      n/a          -22.0     n/a              0      n/a          slice_hold_round.rst
+                its route
+51   llc_slice  ICGx5 copies, M6      n/a        n/a          n/a       GR 0             0      n/a          slice_hold_round.rst
+                clock wire, routed
+52   llc_slice  hold round trial on   n/a        n/a          -1.8      n/a              n/a    n/a          slice_hold_round.rst
+                50, stopped in route
+53   llc_slice  repair of 51, setup   +2.7       0            -20.8     n/a              n/a    n/a          slice_hold_round.rst
+                margin 25 ps
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -116,3 +124,7 @@ since no sign-off ran on it, and run 40 stopped before any timing. Runs 41 to
 49 give sign-off's slack, and runs 43, 48 and 49 at 1.105 ns. Run 45 ran only
 sign-off's slack, clocks and electrical checks, and run 47's sign-off is of
 the slice before its repair after the route.
+
+Runs 50 and 53 ran only sign-off's slack, clocks and electrical checks, run 51
+only its parasitics and clocks checks before its repair, and run 52's hold is
+the hold round's own estimate before its route, which did not finish.

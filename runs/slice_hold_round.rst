@@ -71,3 +71,66 @@ hold at FF                    -23.7 ps         -21.8 ps
 The latest pin is still a bank's ``b3_buffer[0]``, and the earliest is now an
 east response entry, on the middle tap. The skew at FF is the taps' spread
 described above, which the new estimate does not touch.
+
+Hold round trial
+----------------
+
+The repair of the routed slice times hold on its own global routes, and on
+run 50 those read 29 to 32 ps better at every corner than the extraction
+after its route. A larger hold margin in that repair is no cure. With 35 ps
+on run 51 it found 17,602 endpoints to repair, and we stopped it. The misses
+are few on the extraction, so a second stage now mends them there.
+``flow/route_hold.tcl`` reads the repaired database with its extraction, puts
+a ``BUFx2`` ahead of each pin whose hold slack is under 5 ps at any corner
+while its setup slack stays above 40 ps, legalizes only the new cells and
+routes their nets incrementally.
+
+Run 52 tried it on run 50's database. Five passes added 484 buffers and took
+hold at FF from -22.0 ps to -1.8 ps on the estimate before the route. Its
+incremental detailed route stopped twice with DRT-1231, a pin without an
+access point, on the scan enable pins of registers. The script destroys that
+net's wire and routes again, but the third attempt would have run beside
+another route in too little memory, and we stopped it. The buffers had been
+padded by master, and ``check_placement`` then reported 4,291 padding errors
+on the existing ``BUFx2`` cells, which the legalizer had been told to keep
+apart as well. The round now pads each new buffer by instance.
+
+Repair of run 51
+----------------
+
+Run 53 repairs run 51 after its route with a setup margin of 25 ps and a hold
+margin of 10 ps. Sign-off's slack, clocks and electrical checks on its
+database (``-D variant=repair/route``) read::
+
+   pass setup/func/SS: +0.002700 ns
+   fail hold/func/TT: -0.008200 ns ... req_data to u_control.u_ingress.wr_data; 2 endpoints miss
+   fail hold/func/FF: -0.020800 ns; 154 endpoints miss
+   fail hold/shift/FF: -0.020800 ns
+
+Setup, slew and the clocks check pass. The setup margin of 25 ps covers the
+16.5 ps by which the repair's own figure read better than sign-off's on run
+50. That gap has a cause we found in the repair script. Its last Vt swaps
+after the route are timed while the nets they touch carry the global route's
+estimate rather than the extraction, so its final figure is optimistic. The
+script is shared with the bank, whose database it would rebuild, so it is
+unchanged and the margin stands for it.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The databases of runs 46 to 53 were lost with their build folder, so both
+levels were built again from the committed files of ``77f4e7e`` at 8 threads.
+Run 55 is the bank, through its repair after the route, and its full
+sign-off ends ``SIGNOFF PASS llc_bank: 29 passed``. Its figures are run 46's
+to the last digit::
+
+   pass setup/func/SS: 0.003616 ns ... u_write_queue.order_count[0] to u_data_array.pair[3].u_low.u_macro/wd_in[108]
+   pass hold/func/FF: 0.010968 ns ... u_fill_buffers.buffer[1].low[171] to u_control.b3_buffer[0] SI
+   port skew 31.8 ps, clock slew 56.5 ps, drop 0.64% (VSS) and 0.50% (VDD)
+
+The repair added the same 715 cells. Run 56 is the slice on that bank, and
+its tree is run 51's (76 gates split into 1,792 copies, a balance target of
+570.3 ps and 2,210 pad buffers). The slice was first placed on the views of
+the placed bank, to start it early, but the repaired bank's LEF differs from
+the placed bank's, so the slice was placed again when those views arrived.
+The comment in the Makefile that said the two LEFs match is corrected.

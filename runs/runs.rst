@@ -101,6 +101,12 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 50, stopped in route
 53   llc_slice  repair of 51, setup   +2.7       0            -20.8     n/a              n/a    n/a          slice_hold_round.rst
                 margin 25 ps
+55   llc_bank   rebuilt from an       +3.6       0            +11.0     GR 0             0      n/a          slice_hold_round.rst
+                empty build folder
+56   llc_slice  rebuilt on 55, tree   n/a        n/a          n/a       n/a              n/a    n/a          slice_hold_round.rst
+                as run 51
+57   llc_slice  scan chains by tap,   n/a        n/a          -67.6     n/a              n/a    n/a          slice_hold_round.rst
+                trial on 56's tree
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -127,4 +133,6 @@ the slice before its repair after the route.
 
 Runs 50 and 53 ran only sign-off's slack, clocks and electrical checks, run 51
 only its parasitics and clocks checks before its repair, and run 52's hold is
-the hold round's own estimate before its route, which did not finish.
+the hold round's own estimate before its route, which did not finish. Run 55
+is a full sign-off, run 56 is the slice rebuilt through its route, and run
+57's hold is its trial's estimate after the tree, at FF.

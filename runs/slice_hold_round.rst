@@ -134,3 +134,46 @@ its tree is run 51's (76 gates split into 1,792 copies, a balance target of
 the placed bank, to start it early, but the repaired bank's LEF differs from
 the placed bank's, so the slice was placed again when those views arrived.
 The comment in the Makefile that said the two LEFs match is corrected.
+
+Scan chains by clock tap
+------------------------
+
+The chains are stitched by location after global placement, before any tree
+exists, so a chain crosses from one tap of the H to another wherever its
+snake does. Run 57 is a trial on run 56's database after the tree:
+``scripts/scan_order_trial.tcl`` walks each of the 14 chains, finds each
+register's tap by walking up its clock, and stitches the chain again with
+the registers grouped by tap, in the order the chain first meets the taps.
+Each register's SI takes the net that fed its old successor's SI, so buffers
+on the way stay in use, and the first and last registers keep their places.
+Hold is timed with placement parasitics, propagated clocks and ``scan_en``
+free, as in the hold round::
+
+   make -f $FLOW_HOME/Makefile NUM_CORES=4 DESIGN_CONFIG=flow/backend.mk LEVEL=llc_slice \
+     WORK_HOME=<scratch> run RUN_SCRIPT=$PWD/scripts/scan_order_trial.tcl CORNERS='slow fast' \
+     TRIAL_DATABASE=build/llc_slice/results/asap7/llc_slice/base/4_cts.odb
+
+It printed::
+
+   Scan order: 294 tap crossings before, 12 after; 33746 um between flops before, 33995 um after
+   Scan order trial: 294 hops crossed taps, 138 of them under 0 ps of hold, lowest -48.0 ps, median 10.5 ps
+
+=====================================  ==============  ==============
+run 57, after the tree, FF             as stitched     by tap
+=====================================  ==============  ==============
+hops between taps                      294             12
+wire between flops                     33,746 um       33,995 um
+hold misses                            1,333           1,196
+total negative hold slack              -20,415.8 ps    -17,478.5 ps
+worst hold                             -67.6 ps        -67.6 ps
+=====================================  ==============  ==============
+
+So 138 of the 1,333 hold misses at this stage sit on hops between taps, and
+grouping removes 137 of them for 249 um more wire between flops. The worst
+miss is on ``u_column_east.wr_data`` scan inputs within one tap, which the
+repair after the tree mends. The taps separate further on the extraction
+than on these estimates (about 95 ps at FF on run 50), and run 50's worst
+routed miss was on such a hop, so we expect the grouping to remove many of
+the routed misses. That has not been shown on a routed database. The
+grouping is not yet part of the slice's tree stage, and run 56 was built
+without it.

@@ -107,6 +107,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 as run 51
 57   llc_slice  scan chains by tap,   n/a        n/a          -67.6     n/a              n/a    n/a          slice_hold_round.rst
                 trial on 56's tree
+58   llc_bank   905 MHz round 1 on    +6.1       0            +10.8     n/a              0      n/a          slice_hold_round.rst
+                55, as run 49
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -135,4 +137,5 @@ Runs 50 and 53 ran only sign-off's slack, clocks and electrical checks, run 51
 only its parasitics and clocks checks before its repair, and run 52's hold is
 the hold round's own estimate before its route, which did not finish. Run 55
 is a full sign-off, run 56 is the slice rebuilt through its route, and run
-57's hold is its trial's estimate after the tree, at FF.
+57's hold is its trial's estimate after the tree, at FF. Run 58's slack is at
+1.105 ns.

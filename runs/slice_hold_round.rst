@@ -135,6 +135,15 @@ the placed bank, to start it early, but the repaired bank's LEF differs from
 the placed bank's, so the slice was placed again when those views arrived.
 The comment in the Makefile that said the two LEFs match is corrected.
 
+Run 58 is the bank's 905 MHz round on run 55 (``make eco-bank``). It ends
+``SIGNOFF PASS llc_bank_905: 30 passed`` with run 49's figures, setup
++6.1 ps at SS and hold +10.8 ps at FF, and its own round check passes.
+
+Run 56's detailed route took far longer than run 51's, about two hours beside
+the bank's round, and was still running when this pass ended. Its repair
+after the route, the hold round, flat timing and the netlist simulations
+have not run on it.
+
 Scan chains by clock tap
 ------------------------
 

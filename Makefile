@@ -179,7 +179,7 @@ llc_slice-final: $(SLICE_RESULTS)/6_final.gds
 $(SLICE_RESULTS)/4_cts.md5: FORCE
 	$(call stamp,flow/backend.mk flow/llc_slice_backend.mk flow/pre_cts.tcl flow/clock_gate_split.tcl \
 		flow/llc_slice_clock_tree.tcl flow/clock_balance.tcl flow/llc_slice_clock_target.tcl \
-		flow/clock_far_sinks.tcl flow/post_cts.tcl flow/pre_final_report.tcl)
+		flow/clock_far_sinks.tcl flow/post_cts.tcl flow/pre_final_report.tcl flow/scan_order_by_tap.tcl)
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/4_cts.md5 $(ABSTRACT)/views.md5
 	$(SLICE_BACKEND) do-4_1_cts do-4_cts
 

@@ -169,3 +169,6 @@ foreach net $top_nets {
 }
 puts "Clock: trunk of [llength $trunk_points] buffers, tree below [llength $tree_names] nets"
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_names " "]]]
+
+# Scan chains by tap
+source $::env(FLOW_DIR)/scan_order_by_tap.tcl

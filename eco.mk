@@ -67,10 +67,20 @@ eco-slice-layout: $(ECO_SLICE)/6_final.gds
 $(ECO_SLICE)/round1.md5: FORCE
 	$(call stamp,eco/llc_slice_round1.tcl flow/route_repair.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc, \
 		ECO_VT $(ECO_VT) ECO_CORNERS $(ECO_CORNERS) DONT_USE $(DONT_USE))
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/start.odb $(ECO_SLICE)/round1.md5 $(ECO_BANK)/abstract/llc_bank.lef
+$(ECO_SLICE)/round1/6_final.odb: $(ECO_SLICE)/start.odb $(ECO_SLICE)/round1.md5 $(ECO_BANK)/abstract/llc_bank.lef
 	$(SLICE_ECO) run RUN_SCRIPT=eco/llc_slice_round1.tcl RUN_LOG_NAME_STEM=round1 CORNERS='$(ECO_CORNERS)' \
 		REPAIR_DATABASE=$(ECO_SLICE)/start.odb REPAIR_SPEF=$(ECO_SLICE)/start.spef \
-		REPAIR_SDC=constraints/llc_slice_func_905.sdc REPAIR_OUTPUT=$(ECO_SLICE)
+		REPAIR_SDC=constraints/llc_slice_func_905.sdc REPAIR_OUTPUT=$(ECO_SLICE)/round1
+
+# Hold round on the first round's extraction, as in the 870 MHz build
+# The first round routes every net again and judges hold on global routes, which read the slice's hold
+# up to 32 ps better than its extraction.
+$(ECO_SLICE)/hold.md5: FORCE
+	$(call stamp,flow/route_hold.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/round1/6_final.odb $(ECO_SLICE)/hold.md5
+	$(SLICE_ECO) run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=hold CORNERS='$(ECO_CORNERS)' \
+		$(SLICE_HOLD_TARGET) HOLD_DATABASE=$(ECO_SLICE)/round1/6_final.odb HOLD_SPEF=$(ECO_SLICE)/round1/6_final.spef \
+		HOLD_SDC=constraints/llc_slice_func_905.sdc HOLD_OUTPUT=$(ECO_SLICE)
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb $(ECO_BANK)/6_final.gds
 	$(SLICE_ECO) do-gds

@@ -20,7 +20,8 @@ HANDOFF_DATABASE_870_llc_slice = build/llc_slice/results/asap7/llc_slice/repair/
 HANDOFF_DATABASE_905_llc_bank = build/eco/llc_bank/6_final
 HANDOFF_DATABASE_905_llc_slice = build/eco/llc_slice/6_final
 HANDOFF_SDC_870 = constraints/$(1)_$(2).sdc
-HANDOFF_SDC_905 = constraints/$(1)_$(2)_905.sdc
+# Shift runs at its own slower clock, so both revisions share the shift mode's constraints.
+HANDOFF_SDC_905 = constraints/$(1)_$(2)$(if $(filter func,$(2)),_905).sdc
 
 # Timing views read in each session
 # The kit's cells come in all three threshold voltages, since the ECO rounds may swap Vt. The macros have

@@ -45,12 +45,13 @@ example). Views of the two revisions must never be mixed. The slice's timing
 views are written with the bank's views of the same revision, and its GDS is
 only taken when the bank's layout inside it matches the bank's GDS of that
 revision cell for cell and shape for shape (``scripts/check_merged_bank.py``).
-The 870 MHz views are built from the final databases of the two levels
-(``make llc_bank-final`` and ``make llc_slice-final``). The 905 MHz views are
+The 870 MHz views are built from the repaired databases of the two levels
+(``make llc_bank-repair`` and ``make llc_slice-repair``). The 905 MHz views are
 built from ``build/eco/<level>/6_final.odb`` and ``6_final.gds`` with the
-constraints ``constraints/<level>_func_905.sdc`` and ``<level>_shift_905.sdc``,
-and while any of these is missing ``make handoff-905`` stops at once and names
-it.
+constraints ``constraints/<level>_func_905.sdc``, and while any of these is
+missing ``make handoff-905`` stops at once and names it. Scan shift runs at
+its own 10 ns clock in both revisions, so both take the shift mode's
+constraints from ``constraints/<level>_shift.sdc``.
 
 Every view is written by OpenROAD from the level's final database, one thread a
 session. The abstract, the netlist and the parasitics come from one session.

@@ -3,6 +3,8 @@
 # The round is the flow's repair of a routed database, timed at 1.105 ns, with SLVT offered after LVT
 # within the specification's cap of 35% of the level's cells.
 set ::env(REPAIR_VT) {LVT SLVT}
-set ::env(REPAIR_SETUP_MARGIN) 10
+# Sign-off read the slice's setup 16.5 ps worse than the repair's own figure on run 47, so the round
+# repairs to 25 ps as the bank's does.
+set ::env(REPAIR_SETUP_MARGIN) 25
 set ::env(REPAIR_HOLD_MARGIN) 15
 source $::env(FLOW_DIR)/route_repair.tcl

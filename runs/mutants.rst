@@ -108,6 +108,26 @@ data, with both write queue slots taken, is attached to a slot in use. Our top
 never sends a command ahead of its data, and the interface now restricts that
 order (review row F2).
 
+Release run of the bank
+-----------------------
+
+Run 60 is a full sign-off of the bank of run 55 with the release bars
+(``signoff run signoff/llc_bank.toml --release``, 3 cores). It fails on
+mutants alone, and every other check passes::
+
+   FAIL  mutants      1 of 2 items passed, 3084 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL llc_bank (not signed off): 28 passed; failed: mutants
+
+Its survivors are the five of the table below, mutants 2, 8, 9, 12 and 17 of
+the draw. Mutant 9 was again undecided and counted as a survivor. Run 61
+tried the check once more with ``patience = 2`` in the bank's configuration
+(``--only mutants``), since the configuration's patience multiplies the
+tool's time-outs. Mutant 9 still survived undecided, and the figure at a
+release stayed 83.3%, so the setting was not kept. The bank's release bar
+for mutants is therefore open. No test through the slice's ports is known
+that catches any of the five, for the reasons in the table.
+
 Survivors
 ---------
 

@@ -136,7 +136,9 @@ bank, after its own ``clk`` pin        239.9 ps   176.5 ps   141.8 ps   run 46, 
 
 The 905 MHz revision's reference is measured on its own databases, by its
 sign-off runs, and the hand-off's constraint sessions print it at each corner
-as well (``build/handoff/work/<revision>/<level>/constraints_func.log``).
+as well (``build/handoff/work/<revision>/<level>/constraints_func.log``). For
+the bank of run 58 they print the same 239.9, 176.5 and 141.8 ps as for the
+870 MHz bank, because its round left the clock's cells alone.
 
 The tap must deliver the clock to the slice's ``clk`` pin with the same
 insertion as to the neighbours' clock pins. The neighbours' port registers that
@@ -211,7 +213,9 @@ bank's chain is one flop longer at the slice's pins than inside the bank.
 ``SDFHx1`` has only an inverted output, so a pattern comes out of a chain of
 odd length inverted. The lengths below are those of the netlists of runs 42
 and 44, as the scan shift simulation (``make scan-shift``) traced them from the
-slice's pins.
+slice's pins, and run 59's netlist gives the same. Since run 59 the top's
+chains visit the three clock taps of the H one after another, so that few
+shift paths cross between taps.
 
 ===========  ======  ======  =================  ========================
 bits         level   chains  flops              pattern at ``scan_out``

@@ -109,6 +109,11 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 trial on 56's tree
 58   llc_bank   905 MHz round 1 on    +6.1       0            +10.8     n/a              0      n/a          slice_hold_round.rst
                 55, as run 49
+59   llc_slice  rebuilt from the      -17.6      -39.2        -10.4     GR 0             0      n/a          slice_hold_round.rst
+                tree, scan by tap
+60   llc_bank   release sign-off of   +3.6       0            +11.0     n/a              n/a    n/a          mutants.rst
+                55, mutants 25 of 30
+61   llc_bank   mutants, patience 2   n/a        n/a          n/a       n/a              n/a    n/a          mutants.rst
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -139,3 +144,8 @@ the hold round's own estimate before its route, which did not finish. Run 55
 is a full sign-off, run 56 is the slice rebuilt through its route, and run
 57's hold is its trial's estimate after the tree, at FF. Run 58's slack is at
 1.105 ns.
+
+Run 59's slack is sign-off's slack check on the routed slice before its
+repair after the route (``-D variant=base``). Run 60 is a full sign-off with
+the release bars, which fails on mutants alone, and its slack is that run's.
+Run 61 ran only the mutant check.

@@ -186,3 +186,89 @@ routed miss was on such a hop, so we expect the grouping to remove many of
 the routed misses. That has not been shown on a routed database. The
 grouping is not yet part of the slice's tree stage, and run 56 was built
 without it.
+
+Scan chains by tap in the flow (run 59)
+---------------------------------------
+
+The grouping is now part of the slice's tree stage. ``flow/scan_order_by_tap.tcl``
+holds the walk and the restitch of the trial, and the slice's pre-tree hook
+sources it once every top clock pin hangs on a tap, so the tree, the repair
+after it and the global route all see the new chains. The trial script now
+sources the same file. Run 59 rebuilt the slice from its tree on the bank of
+run 55 at commit ``a8357b1``. The hook printed::
+
+   Scan order: 14 chains, 294 tap crossings before, 12 after, 33735 um between flops before, 33984 um after
+
+The 20 chains of the banks pass through the top only at their ends, so
+they are left as they are. The tree is run 51's again, with the same
+target of 570.3 ps and 2,210 pad buffers, because neither the tree builder
+nor the balancing looks at scan nets. The repair after the tree needed fewer
+hold buffers:
+
+=====================================  ==============  ==============
+stage                                  run 56          run 59
+=====================================  ==============  ==============
+hold buffers after the tree            3,142           2,737
+hold endpoints at global route         n/a             770
+hold buffers at global route           n/a             804
+detailed route markers, first round    n/a             29,998
+detailed route markers, last round     n/a             0
+=====================================  ==============  ==============
+
+Run 56's global route log was overwritten by run 59's before it was read,
+so its global route figures are missing from the table. Run 59's detailed
+route ended clean after seven rounds (29,998, 4,459, 3,351, 39, 5, 5 and 0
+markers), but it took 3 hours 2 minutes at 8 threads, against 82 minutes for
+run 34's route. The first round alone took about an hour. We have not found
+why the route is now slower, and run 56's route was as slow.
+
+Sign-off's slack, clocks and electrical checks then ran on the routed slice
+before its repair (``signoff run signoff/llc_slice.toml -D variant=base
+--only corners,parasitics,slack,clocks,electrical -j 4``)::
+
+   fail setup/func/SS: -0.017596 ns (at least 0), ... 5 of 38758 endpoints miss, by 0.03917 ns in all
+   fail hold/func/FF: -0.010422 ns (at least 0), req_data[143] to u_control.u_ingress.wr_data[143]$_DFF_P_/D; 74 of 38758 endpoints miss
+   fail hold/shift/FF: -0.008573 ns (at least 0), ... 37 of 35345 endpoints miss
+   PASS  clocks       10 of 10 items passed
+
+Before any repair after the route, the slice with chains grouped by tap
+already misses hold at FF on fewer endpoints, and by less, than run 53 did
+after its repair. The worst functional miss is now the input
+``req_data[143]``, and no longer a scan hop between taps. The clock slew at
+TT fell from 58.6 to 52.6 ps on the same tree, and we have not traced why.
+
+=====================================  ====================  ====================
+sign-off check                         run 53, repaired      run 59, not repaired
+=====================================  ====================  ====================
+setup, functional, SS                  +2.7 ps               -17.6 ps (5 endpoints)
+hold, functional, TT                   -8.2 ps (2)           -2.4 ps (2)
+hold, functional, FF                   -20.8 ps (154)        -10.4 ps (74)
+hold, shift, TT                        -0.7 ps               -1.6 ps (1)
+hold, shift, FF                        -20.8 ps              -8.6 ps (37)
+clock slew, TT                         58.6 ps (run 51)      52.6 ps
+port skew, worst corner                47.3 ps (run 51, SS)  36.4 ps (FF)
+slew                                   passes                59 pins over 320 ps
+=====================================  ====================  ====================
+
+The slew misses (up to 372.6 ps at SS) are the ones that the repair after
+the route mends, as it did on run 53. Run 59's repair after the route and then
+its hold round were started in one make run (``make llc_slice-repair``).
+
+Flat timing, scan shift and four-state reset also ran on run 59 before its
+repair (``SLICE_VARIANT=base``). The netlist simulations first failed to
+build, because the slice's clock gate copies are ICGx5 cells since run 51 and
+the benches had models of ICGx1 and ICGx4 only. With a model of ICGx5 of the
+same function (``tb/scan_shift/ICGx5_ASAP7_75t_R.v``), both pass, and the
+trace finds the top's chains as long as before (1,214 and 1,213 flops), as a
+restitch that only reorders them must leave them::
+
+   SCAN SHIFT PASS: every chain of llc_bank and llc_slice shifts intact
+   RESET X PASS: no control output of llc_slice or its banks is unknown after reset
+   Flat slow: 38626 clock pins, insertion 614.3 ps at u_bank2/u_control.b3_buffer[0]$_DFF_P_/CLK, earliest 497.4 ps ..., skew 116.9 ps
+   Flat fast: 38626 clock pins, insertion 434.8 ps ..., earliest 296.0 ps ..., skew 138.9 ps
+   Flat slow: worst setup slack -90.2 ps, worst hold slack 3.4 ps
+   Flat fast: worst setup slack 134.9 ps, worst hold slack -8.3 ps
+
+The clock figures are within 6 ps of run 51's (620.5, 119.1 and 140.3 ps),
+since the tree is the same, and still miss the budget of 590 ps and 100 ps.
+

@@ -215,10 +215,23 @@ $(SLICE_REPAIRED)/route/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIR
 		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)/route
 $(SLICE_REPAIRED)/hold.md5: FORCE
 	$(call stamp,flow/route_hold.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
-$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
+$(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
 		CORNERS='slow typical fast' $(SLICE_HOLD_TARGET) HOLD_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
-		HOLD_SPEF=$(SLICE_REPAIRED)/route/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc HOLD_OUTPUT=$(SLICE_REPAIRED)
+		HOLD_SPEF=$(SLICE_REPAIRED)/route/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc \
+		HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
+
+# Slew round by Vt swap on the hold round's extraction
+# On run 62, two BUFx3 that drive a bank port pair over 59 fF of wire read 331.8 ps at SS on the
+# extraction after the repair, which the repair's global routes had put under the limit with its margin.
+# An LVT twin reads 267 ps on the same wire, and no wire changes.
+SLICE_SLEW = SLEW_LIMIT=320 SLEW_VT=LVT
+$(SLICE_REPAIRED)/slew.md5: FORCE
+	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
+$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/hold/6_final.odb $(SLICE_REPAIRED)/slew.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=6_0_slew \
+		CORNERS='slow typical fast' $(SLICE_SLEW) SLEW_DATABASE=$(SLICE_REPAIRED)/hold/6_final.odb \
+		SLEW_SPEF=$(SLICE_REPAIRED)/hold/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc SLEW_OUTPUT=$(SLICE_REPAIRED)
 $(SLICE_REPAIRED)/6_final.gds: $(SLICE_REPAIRED)/6_final.odb $(BANK_REPAIRED)/6_final.gds
 	$(SLICE_BACKEND) FLOW_VARIANT=repair do-gds
 

@@ -77,10 +77,19 @@ $(ECO_SLICE)/round1/6_final.odb: $(ECO_SLICE)/start.odb $(ECO_SLICE)/round1.md5 
 # up to 32 ps better than its extraction.
 $(ECO_SLICE)/hold.md5: FORCE
 	$(call stamp,flow/route_hold.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/round1/6_final.odb $(ECO_SLICE)/hold.md5
+$(ECO_SLICE)/hold/6_final.odb: $(ECO_SLICE)/round1/6_final.odb $(ECO_SLICE)/hold.md5
 	$(SLICE_ECO) run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=hold CORNERS='$(ECO_CORNERS)' \
 		$(SLICE_HOLD_TARGET) HOLD_DATABASE=$(ECO_SLICE)/round1/6_final.odb HOLD_SPEF=$(ECO_SLICE)/round1/6_final.spef \
-		HOLD_SDC=constraints/llc_slice_func_905.sdc HOLD_OUTPUT=$(ECO_SLICE)
+		HOLD_SDC=constraints/llc_slice_func_905.sdc HOLD_OUTPUT=$(ECO_SLICE)/hold
+
+# Slew round on the hold round's extraction, as in the 870 MHz build, with SLVT offered after LVT
+ECO_SLEW = SLEW_LIMIT=320 SLEW_VT='LVT SLVT'
+$(ECO_SLICE)/slew.md5: FORCE
+	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(ECO_SLEW))
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/hold/6_final.odb $(ECO_SLICE)/slew.md5
+	$(SLICE_ECO) run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=slew CORNERS='$(ECO_CORNERS)' $(ECO_SLEW) \
+		SLEW_DATABASE=$(ECO_SLICE)/hold/6_final.odb SLEW_SPEF=$(ECO_SLICE)/hold/6_final.spef \
+		SLEW_SDC=constraints/llc_slice_func_905.sdc SLEW_OUTPUT=$(ECO_SLICE)
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb $(ECO_BANK)/6_final.gds
 	$(SLICE_ECO) do-gds

@@ -114,6 +114,9 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 60   llc_bank   release sign-off of   +3.6       0            +11.0     n/a              n/a    n/a          mutants.rst
                 55, mutants 25 of 30
 61   llc_bank   mutants, patience 2   n/a        n/a          n/a       n/a              n/a    n/a          mutants.rst
+62   llc_slice  repair after the      +5.7       0            -13.6     n/a              0      n/a          slice_hold_round.rst
+                route of 59
+63   llc_slice  hold round on 62      +5.7       0            +4.3      n/a              0      n/a          slice_hold_round.rst
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -149,3 +152,7 @@ Run 59's slack is sign-off's slack check on the routed slice before its
 repair after the route (``-D variant=base``). Run 60 is a full sign-off with
 the release bars, which fails on mutants alone, and its slack is that run's.
 Run 61 ran only the mutant check.
+
+Run 62's slack is sign-off's slack check of the repair after the route
+(``-D variant=repair/route``), and run 63's is the hold round's own timing
+of its extraction, at FF for hold.

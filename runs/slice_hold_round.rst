@@ -272,3 +272,76 @@ restitch that only reorders them must leave them::
 The clock figures are within 6 ps of run 51's (620.5, 119.1 and 140.3 ps),
 since the tree is the same, and still miss the budget of 590 ps and 100 ps.
 
+
+Repair of run 59
+----------------
+
+Run 62 is the repair after the route of run 59 (``make llc_slice-repair``,
+setup margin 25 ps, hold margin 10 ps, 8 threads). Its own timing of the
+extraction before any change, and then on its global routes, read::
+
+   Repair before, slow: setup -17.6 ps (total -39.2 ps), hold 1.1 ps (total 0.0 ps)
+   Repair before, fast: setup 210.2 ps (total 0.0 ps), hold -11.2 ps (total -226.0 ps)
+   Repair on global routes, slow: setup -32.0 ps (total -32.0 ps), hold 13.6 ps (total 0.0 ps)
+   Repair on global routes, fast: setup 200.2 ps (total 0.0 ps), hold 8.2 ps (total 0.0 ps)
+
+The worst setup endpoint on the global routes is ``u_bank3/scan_in[4]``, a
+shift path that the repair's mode times at the functional clock because
+``scan_en`` is left free. Sign-off does not time it at that period, so the
+repair's "unable to repair" warning comes from this path alone. The repair
+added 534 slew buffers, 3 setup buffers and 3 hold buffers, resized 57 cells
+for slew and 15 for setup (10 of them Vt swaps), and routed the whole level again, which ended clean after eight rounds
+(29,995, 4,332, 3,238, 108, 3, 1, 1 and 0 markers) in 2 hours 46 minutes.
+After the route, six Vt swaps took setup from -9.5 ps to +5.7 ps on its own
+extraction.
+
+Sign-off's slack and electrical checks on that database
+(``-D variant=repair/route --only corners,parasitics,slack,electrical``)::
+
+   pass setup/func/SS: 0.005711 ns
+   fail hold/func/TT: -0.005389 ns (at least 0), req_data[143] to u_control.u_ingress.wr_data[143]$_DFF_P_/D; 2 of 38758 endpoints miss
+   fail hold/func/FF: -0.013632 ns (at least 0), req_data[143] to u_control.u_ingress.wr_data[143]$_DFF_P_/D; 93 of 38758 endpoints miss
+   fail hold/shift/FF: -0.012318 ns (at least 0), u_memory.skid_data[57]$_DFF_P_/QN to u_memory.mem_wb_data[57]$_DFF_P_/D; 48 of 35345 endpoints miss
+   fail slew/func/SS: 2 pins over; worst place18114/Y 0.3318 ns (at most 0.32), place18568/Y 0.3314 ns (at most 0.32)
+
+Setup passes, and this time sign-off reads the same +5.7 ps as the repair's
+own last figure, where run 50 showed a gap of 16.5 ps. Hold at FF misses
+by less than after run 53's repair (-13.6 against -20.8 ps) but on a few
+more endpoints than before this repair (93 against 74), since the repair
+times hold on global routes, which here read it 23 ps better at FF than the
+extraction after the route (+8.2 against -15.0 ps).
+
+The two slew misses are ``BUFx3`` cells that each drive one bit of
+``wr_data`` or ``fill_data`` to a pair of banks, over 53 fF of wire, 59 fF
+in all. The repair's global routes had put them under the limit, even with
+its margin of 30%. An LVT ``BUFx3`` on the same wire reads 267.1 ps, a
+``BUFx4f`` 251.5 ps, and both paths keep over 240 ps of setup slack. Since
+a Vt swap changes no wire, the slice now ends with a slew round after the
+hold round (``flow/route_slew.tcl``). Every RVT driver over 320 ps at any
+corner on the extraction takes its LVT twin, and the database is written
+again with the same wires and extraction. On run 62's database it found
+exactly the two pins of sign-off and took both to 267 ps. The 905 MHz
+round of the slice gets the same stage, with SLVT offered after LVT.
+
+Hold round on run 62
+--------------------
+
+Run 63 is the hold round on run 62's database, in the same make run. On
+the extraction it put 239, 50, 9 and 1 ``BUFx2`` ahead of pins under its
+target of 5 ps, 299 in all, and moved no other cell. Its incremental route
+of the 538 touched nets around every other wire ended clean after six rounds
+(676, 46, 32, 1, 1 and 0 markers) with no DRT-1231, but took 1 hour 22
+minutes at 8 threads, since the router's first round still walks the whole
+die. Its own timing of the new extraction::
+
+   Hold round before, fast: setup 245.5 ps (total 0.0 ps), hold -13.3 ps (total -275.1 ps)
+   Hold round routed, slow: setup 5.7 ps (total 0.0 ps), hold 10.8 ps (total 0.0 ps)
+   Hold round routed, typical: setup 168.7 ps (total 0.0 ps), hold 7.8 ps (total 0.0 ps)
+   Hold round routed, fast: setup 244.9 ps (total 0.0 ps), hold 4.3 ps (total 0.0 ps)
+
+The slew round was written while the hold round ran, so the hold round's
+database was first built as the final one and then moved under ``hold/``,
+where the new Makefile expects it. The slew round and sign-off's slack
+check on the hold round's database were started at the end of this pass.
+A full sign-off of the slice, flat timing and the netlist simulations have
+not run on runs 62 and 63.

@@ -42,6 +42,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Incremental route, opened before the first edit
+# The global router only follows nets that change after it is opened. Opened after the buffers, as on
+# run 63, it gave the 299 new nets no guides, and the detailed route left them open.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
 # Delay buffers on the extracted timing
 # Each pass puts a BUFx2 beside every pin whose hold slack at any corner is under the target, while its
 # setup slack stays above 40 ps, which covers the buffer at SS. The clock nets keep their extracted wires,
@@ -118,9 +125,6 @@ puts "Hold round: $added buffers added, $moved cells moved, [dict size $touched]
 
 # Incremental route of the touched nets
 # Every other wire, the clock's above all, stays as routed.
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -116,7 +116,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 61   llc_bank   mutants, patience 2   n/a        n/a          n/a       n/a              n/a    n/a          mutants.rst
 62   llc_slice  repair after the      +5.7       0            -13.6     n/a              0      n/a          slice_hold_round.rst
                 route of 59
-63   llc_slice  hold round on 62      +5.7       0            +4.3      n/a              0      n/a          slice_hold_round.rst
+63   llc_slice  hold round on 62,     +5.7       0            +4.3      n/a              0      n/a          slice_hold_round.rst
+                299 nets left open
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -155,4 +156,5 @@ Run 61 ran only the mutant check.
 
 Run 62's slack is sign-off's slack check of the repair after the route
 (``-D variant=repair/route``), and run 63's is the hold round's own timing
-of its extraction, at FF for hold.
+of its extraction, at FF for hold, which is not valid because the round left
+its 299 new nets unrouted.

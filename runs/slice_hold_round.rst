@@ -341,7 +341,22 @@ die. Its own timing of the new extraction::
 
 The slew round was written while the hold round ran, so the hold round's
 database was first built as the final one and then moved under ``hold/``,
-where the new Makefile expects it. The slew round and sign-off's slack
-check on the hold round's database were started at the end of this pass.
-A full sign-off of the slice, flat timing and the netlist simulations have
-not run on runs 62 and 63.
+where the new Makefile expects it. The slew round then ran on it and again
+took the same two drivers from 331.7 and 331.4 ps to 267.0 and 267.2 ps.
+
+Sign-off's slack, parasitics and electrical checks on the hold round's
+database (``-D variant=repair/hold``) show that run 63 is not a valid
+layout::
+
+   fail SS: 299 of 63962 loaded nets have no or partial parasitics (unrouted or open?): hold_round26863, hold_round26864_net, ...
+   fail pending/hold/func/FF: nothing fails under the pending row llc_slice:slack:hold/func/FF: remove the row
+
+The 299 nets without wire are the new nets of the 299 buffers. The round
+opened its incremental global route after inserting them, and the global
+router only follows nets that change once it is open, so those nets got no
+guides and the detailed route left them open. Its clean route and the hold
+that passes in sign-off are therefore not real, because open nets are timed
+without wire. The script now opens the incremental route before the first
+buffer, as the repair does. That fix has not run yet, so the pending hold
+rows keep run 62's figures. A full sign-off of the slice, flat timing and
+the netlist simulations have not run on runs 62 and 63.

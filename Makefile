@@ -206,7 +206,9 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 SLICE_REPAIRED = build/llc_slice/results/asap7/llc_slice/repair
 SLICE_REPAIR_MARGINS = REPAIR_SETUP_MARGIN=25 REPAIR_HOLD_MARGIN=10
 # The hold round's target leaves the 4 to 6 ps by which flat timing reads hold worse than a block alone.
-SLICE_HOLD_TARGET = HOLD_TARGET=5
+# On run 65 a target of 5 ps ended at +2.6 ps on the round's own extraction and at -0.5 ps in sign-off on
+# the same input path, so the target carries that 3 ps more.
+SLICE_HOLD_TARGET = HOLD_TARGET=8
 llc_slice-repair: $(SLICE_REPAIRED)/6_final.gds
 $(SLICE_REPAIRED)/repair.md5: FORCE
 	$(call stamp,flow/route_repair.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_REPAIR_MARGINS))
@@ -214,12 +216,19 @@ $(SLICE_REPAIRED)/route/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIR
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run $(REPAIR) $(SLICE_REPAIR_MARGINS) REPAIR_DATABASE=$(SLICE_RESULTS)/6_final.odb \
 		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)/route
 $(SLICE_REPAIRED)/hold.md5: FORCE
-	$(call stamp,flow/route_hold.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
-$(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
+	$(call stamp,flow/route_hold.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
+$(SLICE_REPAIRED)/hold/routed.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
 		CORNERS='slow typical fast' $(SLICE_HOLD_TARGET) HOLD_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
 		HOLD_SPEF=$(SLICE_REPAIRED)/route/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc \
 		HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
+
+# Markers of the hold round's route, routed again in a session of their own
+$(SLICE_REPAIRED)/hold_final.md5: FORCE
+	$(call stamp,flow/route_hold_final.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc)
+$(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/hold/routed.odb $(SLICE_REPAIRED)/hold_final.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold_final.tcl RUN_LOG_NAME_STEM=6_0_hold_final \
+		CORNERS='slow typical fast' HOLD_SDC=constraints/llc_slice_func.sdc HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
 
 # Slew round by Vt swap on the hold round's extraction
 # On run 62, two BUFx3 that drive a bank port pair over 59 fF of wire read 331.8 ps at SS on the

@@ -131,13 +131,13 @@ in the functional mode, it lies here:
 clock reference                        SS         TT         FF         run
 =====================================  =========  =========  =========  =================
 slice, after its ``clk`` pin           510.2 ps   392.6 ps   328.0 ps   run 44, sign-off
-bank, after its own ``clk`` pin        239.9 ps   176.5 ps   141.8 ps   run 46, sign-off
+bank, after its own ``clk`` pin        239.9 ps   176.5 ps   141.8 ps   runs 46 and 64
 =====================================  =========  =========  =========  =================
 
 The 905 MHz revision's reference is measured on its own databases, by its
 sign-off runs, and the hand-off's constraint sessions print it at each corner
 as well (``build/handoff/work/<revision>/<level>/constraints_func.log``). For
-the bank of run 58 they print the same 239.9, 176.5 and 141.8 ps as for the
+the bank of run 66 they print the same 239.9, 176.5 and 141.8 ps as for the
 870 MHz bank, because its round left the clock's cells alone.
 
 The tap must deliver the clock to the slice's ``clk`` pin with the same

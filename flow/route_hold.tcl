@@ -132,35 +132,12 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Detailed route, then the markers that it leaves
+# Detailed route
 source $::env(FLOW_DIR)/route_markers.tcl
-route_until_clean $::env(REPORTS_DIR)/hold_route_drc.rpt "Hold round"
+route_with_access_retry $::env(REPORTS_DIR)/hold_route_drc.rpt "Hold round"
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Routed database, then its extraction
-source $::env(PRE_FINAL_REPORT_TCL)
-write_db $output/6_final.odb
-write_sdc -no_timestamp $output/6_final.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $output/6_final.spef
-}
-report_corners "routed"
-report_checks -path_delay max -format end -group_path_count 10 -digits 1
-report_checks -path_delay min -format end -group_path_count 10 -digits 1
-
-# DEF and netlist
-set written [odb::dbDatabase_create]
-odb::read_db $written $output/6_final.odb
-set written_block [[$written getChip] getBlock]
-foreach obstruction [$written_block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-odb::write_def $written_block $output/6_final.def
-write_verilog $output/6_final.v -remove_cells [find_physical_only_masters]
+# Database as routed, markers and all
+# On run 67, routing the marked nets again in this session ended three times at the same 153 markers,
+# where the same step in a fresh session had routed run 65's markers clean. So the markers are routed
+# again in a session of their own (flow/route_hold_final.tcl).
+write_db $output/routed.odb

@@ -72,8 +72,7 @@ proc route_markers {report} {
 # markers, shorts and spacings between the new nets and old wires beside the new buffers. Every signal
 # net that a marker names loses its wire and is routed again, at most three times. Markers that remain,
 # or that name no signal net, stop the stage, so that no database with markers is written.
-proc route_until_clean {report label} {
-  route_with_access_retry $report $label
+proc route_markers_again {report label} {
   for {set again 1} {1} {incr again} {
     lassign [route_markers $report] count nets
     if {$count == 0} {
@@ -91,4 +90,10 @@ proc route_until_clean {report label} {
     }
     route_with_access_retry $report $label
   }
+}
+
+# Route, then its markers
+proc route_until_clean {report label} {
+  route_with_access_retry $report $label
+  route_markers_again $report $label
 }

@@ -100,9 +100,39 @@ back-pointer macro moved by 1.08 um, and it failed as it should::
    ECO fault: macro u_pointer_ram.u_macro is at fakeregfile_64x64 {134375 57120} MY PLACED, was fakeregfile_64x64 {133295 57120} MY LOCKED
    ECO check of llc_bank FAILED with 1 faults
 
-Not run
--------
+Slice, trial of round 1 on run 65
+---------------------------------
 
-The slice's round needs the routed slice of the 870 MHz design after its own
-repair. That repair ran only on the older slice of run 45, so no slice round
-is on record.
+The slice's round needs the final 870 MHz database, which is not closed.
+To learn early whether the first round can close the slice at 1.105 ns, we
+ran it as run 68 on a copy of run 65's final database, outside the build and
+at 4 threads, with the revised bank of run 66. Run 65 is not a valid layout
+because of the 87 markers of its hold round, but the round destroys every
+wire and routes the whole slice again, so its own route does not inherit
+them. The round's own timing read::
+
+   Repair before, slow: setup -38.6 ps (total -797.1 ps), hold 6.8 ps (total 0.0 ps)
+   Repair on global routes, slow: setup -61.5 ps (total -294.5 ps), hold 17.1 ps (total 0.0 ps)
+   Repair: 2947 cells added, 5 of 69099 cells moved, 5931 nets to route again
+   Repair routed, slow: setup -21.0 ps (total -100.2 ps), hold 9.3 ps (total 0.0 ps)
+   Repair final, slow: setup 0.9 ps (total 0.0 ps), hold 9.3 ps (total 0.0 ps)
+   Repair final, fast: setup 218.7 ps (total 0.0 ps), hold -3.6 ps (total -5.5 ps)
+   Repair: 0 of 64508 cells SLVT (0.00%)
+
+Before the round, the misses were on the tag pipeline's ``t1_line`` and
+``t2_allowed`` and on the memory side's ``mem_wb_data`` registers. The repair
+on global routes fixed all of them but one, which it could not touch: the
+feedthrough from ``scan_in[33]`` at the west edge to ``u_bank3/scan_in[4]``,
+three LVT buffers and about 124 ps of wire on its last net. On the start's
+extraction that path read -2.5 ps at 1.105 ns, and on the global routes
+-61.5 ps. After the full route (2 hours at 4 threads, 0 markers) it read
++0.9 ps, after 18 more swaps on the extracted wires. No cell became SLVT,
+and the round's 2,947 added cells are mostly hold buffers from its hold
+margin of 15 ps.
+
+So the first round closes setup at 1.105 ns in its own timing, with less
+margin than the 16.5 ps by which sign-off read the slice's setup worse than
+the repair's own figure on run 47, and
+leaves hold at FF 3.6 ps short, which the hold round after it is there to
+mend. The trial was neither signed off nor checked by the round check, and
+the slice's round on the closed 870 MHz database has not run.

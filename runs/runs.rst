@@ -124,6 +124,10 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 and slew rounds
 66   llc_bank   905 MHz round 1 on    +6.1       0            +10.8     n/a              0      n/a          slice_hold_round.rst
                 64, as run 58
+67   llc_slice  hold round on 65 at   n/a        n/a          +5.1      n/a              153    n/a          slice_hold_round.rst
+                8 ps, stopped
+68   llc_slice  905 MHz round 1        +0.9       0            -3.6      n/a              0      n/a          eco_rounds.rst
+                trial on 65
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -169,3 +173,8 @@ Run 64 is a full sign-off with the record written, and run 66's slack is at
 1.105 ns. Run 65's slack is sign-off's slack check after its hold and slew
 rounds, and its 87 markers are the ones that the hold round's incremental
 route left.
+
+Run 67's hold is the round's own estimate before its route, and its 153
+markers are those that its route left each time. Run 68 is a trial of the
+slice's first 905 MHz round on run 65's final database, at 4 threads, and
+its slack is the round's own timing of its extraction at 1.105 ns.

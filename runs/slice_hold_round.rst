@@ -482,3 +482,42 @@ those 116 nets destroyed, one route ended clean after four rounds (774,
 nor timed, so what the new wires do to hold is not known. The hold round
 with the new step has not run in the flow. The full sign-off of the slice, flat timing, the
 netlist simulations and the slice's hand-off views were not run on run 65.
+
+Hold round of run 67
+--------------------
+
+Run 67 ran the hold round again on run 65's repaired database, with the
+marker step and a target of 8 ps in place of 5 ps. The extra 3 ps is the gap
+that run 65 showed between the round's own timing of its extraction (+2.6 ps
+at FF) and sign-off (-0.5 ps) on the same input path. The round put 556
+buffers in four passes, against 299, and its timing before the route read::
+
+   Hold round: pass 0, 443 pins under 8 ps, 441 buffers
+   Hold round after the buffers, fast: setup 245.5 ps (total 0.0 ps), hold 5.1 ps (total 0.0 ps)
+   Hold round: 556 buffers added, 0 cells moved, 997 nets to route again
+
+The four pins that stay under the target have less than 40 ps of setup, so
+the round leaves them. The incremental route stopped once with DRT-1231 and
+ran again without that net's wire, as the retry allows, and then ended at
+153 markers (61 shorts, 35 metal spacing, 30 end-of-line keep-out, 20 cut
+spacing, 7 end-of-line spacing). Most shorts lie on M2 between a new
+buffer's net and a neighbour's net. The marker step then routed the 162
+signal nets that the markers name again, three times in the same session,
+and each route ended at the same 153 markers::
+
+   Hold round: 153 route markers, route again without the wires of 162 nets
+       Completing 100% with 1270 violations.
+       ...
+       Completing 100% with 153 violations.
+
+The trial on run 65 had routed its markers clean in a fresh session, on a
+database read from disk. The same step inside the round's own session does
+not, and we did not find why. The fourth route could only end the same way
+and write no database, so we stopped run 67 during it.
+
+The hold round is now two sessions. ``flow/route_hold.tcl`` puts the buffers,
+routes once and writes ``hold/routed.odb`` with its markers, and
+``flow/route_hold_final.tcl`` reads that database, routes the marked nets
+again as the trial did, and fills, extracts and writes the views. The second
+script was tried on run 65's hold database with an empty marker report, so
+every step after the marker route ran once before the flow used it.

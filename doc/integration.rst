@@ -237,11 +237,11 @@ functional mode times. Sign-off holds ``scan_en`` constant in each mode, at 0
 in the functional mode and at 1 in shift, so neither the change of
 ``scan_en`` between shift and capture nor a capture at speed is timed there.
 The timing views carry ``scan_en``'s arcs, from which the chip's test timing
-can set its settling time. Note that the shift mode is not signed off. Run 34
-misses hold in it by up to 164.1 ps at SS and 92.1 ps at FF, on chain hops
-between registers of the top's different clock taps, and the gate simulation
-of shift on its routed netlist fails, while our own scan shift simulation
-passes on the same netlist.
+can set its settling time. Note that the shift mode is not signed off at the
+slice, because the slice is not. After the repair of its routed database
+(run 65), sign-off's slack check read hold in shift 12.3 ps short at FF on
+48 chain hops, and after the hold round none. That hold round's route still
+held markers, so those figures are not of a valid layout.
 
 Power
 -----

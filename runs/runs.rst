@@ -128,6 +128,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 8 ps, stopped
 68   llc_slice  905 MHz round 1        +0.9       0            -3.6      n/a              0      n/a          eco_rounds.rst
                 trial on 65
+69   llc_slice  hold round on 65 in    -1.5       -1.5         +0.6      n/a              0      n/a          slice_hold_round.rst
+                two sessions
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -177,4 +179,5 @@ route left.
 Run 67's hold is the round's own estimate before its route, and its 153
 markers are those that its route left each time. Run 68 is a trial of the
 slice's first 905 MHz round on run 65's final database, at 4 threads, and
-its slack is the round's own timing of its extraction at 1.105 ns.
+its slack is the round's own timing of its extraction at 1.105 ns. Run
+69's slack is sign-off's slack check after its hold and slew rounds.

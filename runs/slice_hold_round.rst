@@ -521,3 +521,70 @@ routes once and writes ``hold/routed.odb`` with its markers, and
 again as the trial did, and fills, extracts and writes the views. The second
 script was tried on run 65's hold database with an empty marker report, so
 every step after the marker route ran once before the flow used it.
+
+Hold round of run 69
+--------------------
+
+Run 69 is run 67 again with the hold round in two sessions. The first
+session gave run 67's 556 buffers, its DRT-1231 retry and its 153 markers
+to the marker, and wrote them. The second session read that database,
+destroyed the wires of the 162 nets that the markers name and routed them
+again once, and that route ended clean::
+
+   Hold round: 153 route markers, route again without the wires of 162 nets
+       Completing 100% with 1254 violations.
+       Completing 100% with 49 violations.
+       Completing 100% with 26 violations.
+       Completing 100% with 2 violations.
+       Completing 100% with 2 violations.
+       Completing 100% with 0 violations.
+   Hold round: route clean
+
+So the same nets that ended at the same 153 markers three times inside the
+first session route clean in a fresh one. The first route took 65 minutes
+with its retry, and the second session 50 minutes at 8 threads. The round's
+own timing of the new extraction read::
+
+   Hold round routed, slow: setup -1.5 ps (total -1.5 ps), hold 16.7 ps (total 0.0 ps)
+   Hold round routed, fast: setup 234.4 ps (total 0.0 ps), hold 0.6 ps (total 0.0 ps)
+
+Both worst endpoints are registers of ``mem_wb_data`` on the memory side,
+``mem_wb_data[82]`` for setup and ``mem_wb_data[73]`` for hold, where the
+new wires of the marker route lie. Against run 65, hold at FF is 2.0 ps
+worse in the round's own timing despite the higher target, and setup 6.9 ps
+worse.
+
+The slew round swapped the same two drivers to their LVT twins as before
+(331.7 and 331.5 ps to 267 ps). Sign-off's partial run on the final database
+(``--only corners,parasitics,slack,electrical,routing``) read::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 37 items passed
+           fail setup/func/SS: -0.001523 ns (at least 0), u_column_west.writeback_stage.u_writeback_output.read_pointer[0]$_SDFFE_PP1P_/QN to u_memory.mem_wb_data[82]$_DFF_P_/D; 1 of 38758 endpoints miss
+           fail pending/hold/func/FF: nothing fails under the pending row llc_slice:slack:hold/func/FF: remove the row
+   PASS  corners      11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=1.1412e+06 period_ns=1.149 setup_slack_ns=-0.001523 hold_slack_ns=0.000649
+
+=====================================  ====================  ====================  ====================
+sign-off check                         after the repair      hold round at 5 ps    hold round at 8 ps
+                                       (runs 62 and 65)      (run 65)              (run 69)
+=====================================  ====================  ====================  ====================
+setup, functional, SS                  +5.7 ps               passes                -1.5 ps (1)
+hold, all modes and corners            -13.6 ps (93) at FF   -0.5 ps (1) at FF     +0.6 ps at FF
+slew                                   331.8 ps (2 pins)     passes                passes
+detailed route markers                 0                     87                    0
+=====================================  ====================  ====================  ====================
+
+Run 69's route is clean, sign-off's slack check finds no hold miss in it,
+and it misses setup by 1.5 ps on one endpoint. Both
+of its worst paths end at ``mem_wb_data`` registers, where the marker route
+of the second session laid new wires after the repair's last setup swaps.
+Neither the hold round nor the slew round repairs setup, so the fix that we
+would try next is a Vt swap for setup on the final extraction, as the
+repair does with ``swap_vt``, with the new hold buffers kept out of it. It
+has not been written or run. The pending hold row was replaced by a setup
+row for this miss. The DRC deck, the clocks check, the full sign-off with
+its record, flat timing, the netlist simulations and the slice's hand-off
+views were not run on run 69.

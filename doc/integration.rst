@@ -130,7 +130,7 @@ in the functional mode, it lies here:
 =====================================  =========  =========  =========  =================
 clock reference                        SS         TT         FF         run
 =====================================  =========  =========  =========  =================
-slice, after its ``clk`` pin           510.2 ps   392.6 ps   328.0 ps   run 44, sign-off
+slice, after its ``clk`` pin           518.7 ps   399.5 ps   334.2 ps   run 69, sign-off
 bank, after its own ``clk`` pin        239.9 ps   176.5 ps   141.8 ps   runs 46 and 64
 =====================================  =========  =========  =========  =================
 
@@ -143,7 +143,7 @@ the bank of run 66 they print the same 239.9, 176.5 and 141.8 ps as for the
 The tap must deliver the clock to the slice's ``clk`` pin with the same
 insertion as to the neighbours' clock pins. The neighbours' port registers that
 face the slice must then be clocked at the slice's port clock reference, within
-100 ps, the specification's skew limit, at every corner. At SS that is 510.2 ps
+100 ps, the specification's skew limit, at every corner. At SS that is 518.7 ps
 after the tap's edge reaches their clock pins. Their own port paths must meet
 the external shares below, counted from the reference. Data that a neighbour
 drives into the slice must not change before the reference edge, and must
@@ -153,8 +153,8 @@ after it. A neighbour whose registers are clocked early must cover the
 difference with its own minimum delay, and one clocked late must cover it in
 its setup.
 
-The port registers of the slice lie within 5% of the period of the
-reference in run 44, as sign-off requires, and those of the bank within
+The port registers of the slice lie within 36.2 ps of the reference in
+run 69, under the 5% of the period that sign-off allows, and those of the bank within
 31.8 ps of it at SS in run 46.
 
 Port budgets

@@ -587,6 +587,8 @@ repair does with ``swap_vt``, with the new hold buffers kept out of it. It
 has not been written or run. The pending hold row was replaced by a setup
 row for this miss. Sign-off's clocks check (``--only clocks``) passes on
 run 69, with port skew 36.2 ps, clock slew 51.0 ps, and the port clock
-reference at 518.7, 399.5 and 334.2 ps at SS, TT and FF. The full sign-off
-with its record, flat timing, the netlist simulations and the slice's
-hand-off views were not run on run 69.
+reference at 518.7, 399.5 and 334.2 ps at SS, TT and FF. Sign-off's DRC deck
+(``--only drc``) was started on run 69 and stopped after 32 minutes without
+a result, at the end of the session, so run 69's DRC is not known. The full
+sign-off with its record, flat timing, the netlist simulations and the
+slice's hand-off views were not run on run 69.

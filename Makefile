@@ -233,8 +233,10 @@ $(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/hold/routed.odb $(SLICE_RE
 # Slew round by Vt swap on the hold round's extraction
 # On run 62, two BUFx3 that drive a bank port pair over 59 fF of wire read 331.8 ps at SS on the
 # extraction after the repair, which the repair's global routes had put under the limit with its margin.
-# An LVT twin reads 267 ps on the same wire, and no wire changes.
-SLICE_SLEW = SLEW_LIMIT=320 SLEW_VT=LVT
+# An LVT twin reads 267 ps on the same wire, and no wire changes. The same round swaps the cells of paths
+# that the hold round's route left under 3 ps of setup, keeping every path through a swapped cell at the
+# hold round's target of 8 ps. Sign-off read run 69's one setup miss within 0.1 ps of this extraction.
+SLICE_SLEW = SLEW_LIMIT=320 SLEW_VT=LVT SLEW_SETUP_MARGIN=3 SLEW_HOLD_FLOOR=8
 $(SLICE_REPAIRED)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
 $(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/hold/6_final.odb $(SLICE_REPAIRED)/slew.md5

@@ -88,7 +88,7 @@ $(ECO_SLICE)/hold/6_final.odb: $(ECO_SLICE)/hold/routed.odb $(ECO_SLICE)/hold_fi
 		HOLD_SDC=constraints/llc_slice_func_905.sdc HOLD_OUTPUT=$(ECO_SLICE)/hold
 
 # Slew round on the hold round's extraction, as in the 870 MHz build, with SLVT offered after LVT
-ECO_SLEW = SLEW_LIMIT=320 SLEW_VT='LVT SLVT'
+ECO_SLEW = SLEW_LIMIT=320 SLEW_VT='LVT SLVT' SLEW_SETUP_MARGIN=3 SLEW_HOLD_FLOOR=8
 $(ECO_SLICE)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(ECO_SLEW))
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/hold/6_final.odb $(ECO_SLICE)/slew.md5

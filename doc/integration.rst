@@ -117,9 +117,9 @@ enters at the southwest corner on M7. The top's trunk and H reach the four bank
 clock pins, and each bank's own tree reaches its registers. The specification
 limits insertion to 590 ps and skew to 100 ps across both levels. The plan's
 second split gives about 340 ps to the bank clock pins and 250 ps to the bank.
-The slice as built misses both limits. Flat timing reads 615.8 ps of
-insertion and 130.0 ps of skew at SS, and 433.7 ps and 144.8 ps at FF
-(run 47, on the bank of run 46, before the slice's repair after its route).
+The slice as built misses both limits. Flat timing reads 614.5 ps of
+insertion and 116.3 ps of skew at SS, and 435.0 ps and 138.5 ps at FF
+(run 70, the final databases of both levels).
 
 Port delays count from the mean clock arrival at the level's registers, at each
 corner, and not from the pin. This is how sign-off measures them, and the flat
@@ -130,7 +130,7 @@ in the functional mode, it lies here:
 =====================================  =========  =========  =========  =================
 clock reference                        SS         TT         FF         run
 =====================================  =========  =========  =========  =================
-slice, after its ``clk`` pin           518.7 ps   399.5 ps   334.2 ps   run 69, sign-off
+slice, after its ``clk`` pin           518.7 ps   399.5 ps   334.2 ps   run 70, sign-off
 bank, after its own ``clk`` pin        239.9 ps   176.5 ps   141.8 ps   runs 46 and 64
 =====================================  =========  =========  =========  =================
 
@@ -153,8 +153,8 @@ after it. A neighbour whose registers are clocked early must cover the
 difference with its own minimum delay, and one clocked late must cover it in
 its setup.
 
-The port registers of the slice lie within 36.2 ps of the reference in
-run 69, under the 5% of the period that sign-off allows, and those of the bank within
+The port registers of the slice lie within 35.9 ps of the reference in
+run 70, under the 5% of the period that sign-off allows, and those of the bank within
 31.8 ps of it at SS in run 46.
 
 Port budgets
@@ -237,11 +237,9 @@ functional mode times. Sign-off holds ``scan_en`` constant in each mode, at 0
 in the functional mode and at 1 in shift, so neither the change of
 ``scan_en`` between shift and capture nor a capture at speed is timed there.
 The timing views carry ``scan_en``'s arcs, from which the chip's test timing
-can set its settling time. Note that the shift mode is not signed off at the
-slice, because the slice is not. After the repair of its routed database
-(run 65), sign-off's slack check read hold in shift 12.3 ps short at FF on
-48 chain hops, and after the hold round none. That hold round's route still
-held markers, so those figures are not of a valid layout.
+can set its settling time. Sign-off's slack check of run 70 passes the shift mode at
+every corner, with hold at least +0.6 ps at FF and setup from the scan inputs
+at least 5.3 ns.
 
 Power
 -----
@@ -273,19 +271,19 @@ level  the figure counts                                                 limit  
 =====  ================================================================  =====  =======  =======  ======
 bank   from the bank's M6 supply pins, held at the supply, to its cells  1%     0.50%    0.64%    run 46
        and macros, at the bank's own power (64.4 mW)
-slice  from the bump sites through M9, M8 and M7 to the top's cells and  2%     1.43%    1.50%    run 47
+slice  from the bump sites through M9, M8 and M7 to the top's cells and  2%     1.49%    1.56%    run 70
        to the banks' M6 supply pins, where each bank draws its own
        run's power
 =====  ================================================================  =====  =======  =======  ======
 
-Added, the two give up to 1.9% on ``VDD`` and 2.1% on ``VSS``, within the 3%
+Added, the two give up to 2.0% on ``VDD`` and 2.2% on ``VSS``, within the 3%
 in all. The bank's abstract gives its supply pins as pieces of 5.4 um, so
 that the slice's analysis loads them along their length, and the top's M8 and
 M9 straps and its M5 straps over the tag and state macros are dense enough
 that the spine no longer binds (the run record "Static drop of the slice").
 The slice's worst point is now a clock buffer of the middle tap's tree, at
-(327.1, 151.5) um. Run 47's sign-off put the slice's power at 318.2 mW in the
-bench's workload.
+(327.1, 151.5) um. Run 70's sign-off puts the slice's power at 322.7 mW in the
+bench's workload, at TT.
 
 Controller obligations
 ----------------------

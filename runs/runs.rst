@@ -130,6 +130,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 trial on 65
 69   llc_slice  hold round on 65 in    -1.5       -1.5         +0.6      n/a              0      n/a          slice_hold_round.rst
                 two sessions
+70   llc_slice  setup swaps on 69,    +4.8       0            +0.6      n/a              0      n/a          slice_hold_round.rst
+                full sign-off
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -181,3 +183,6 @@ markers are those that its route left each time. Run 68 is a trial of the
 slice's first 905 MHz round on run 65's final database, at 4 threads, and
 its slack is the round's own timing of its extraction at 1.105 ns. Run
 69's slack is sign-off's slack check after its hold and slew rounds.
+
+Run 70 is a full sign-off with the record written, after the setup swaps of
+the slew round on run 69's hold round.

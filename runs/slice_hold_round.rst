@@ -592,3 +592,75 @@ reference at 518.7, 399.5 and 334.2 ps at SS, TT and FF. Sign-off's DRC deck
 a result, at the end of the session, so run 69's DRC is not known. The full
 sign-off with its record, flat timing, the netlist simulations and the
 slice's hand-off views were not run on run 69.
+
+Setup swaps and sign-off of run 70
+----------------------------------
+
+Run 69 missed setup by 1.5 ps on one register of ``mem_wb_data``, where the
+marker route of the hold round laid new wire after the repair's last setup
+swaps. The slew round now also swaps cells for setup on the same extraction.
+Each endpoint under 3 ps has the RVT cells of its worst path swapped to LVT,
+the slowest stage first, until the endpoint reaches the margin. A swap is
+undone if the endpoint gains nothing, or if any path through the cell falls
+under 8 ps of hold at any corner, which is the hold round's own target. The
+LVT twin has the outline and pins of the RVT cell, so no wire changes and the
+extraction still holds. Run 70 ran the new slew round on run 69's hold round,
+and nothing before it was built again::
+
+   Slew round after slew swaps, slow: setup -1.5 ps (total -1.5 ps), hold 10.9 ps (total 0.0 ps)
+   Setup swap: _55073_ OAI22x1_ASAP7_75t_R to OAI22x1_ASAP7_75t_L, u_memory.mem_wb_data[82]$_DFF_P_/D from -1.5 ps to 32.3 ps
+   Setup swaps: 1 cells swapped, 0 undone, 0 endpoints under 3 ps after
+   Slew round after, slow: setup 4.8 ps (total 0.0 ps), hold 10.9 ps (total 0.0 ps)
+   Slew round after, fast: setup 244.3 ps (total 0.0 ps), hold 0.6 ps (total 0.0 ps)
+
+One swap was enough. The new worst setup path is in the tag pipeline, from
+``t2_op[1]`` to ``t2_allowed[3]``, and hold did not move at any corner.
+
+Sign-off's full run on run 70 with ``--record`` (``-j 4``, 103 minutes, most
+of them in the DRC deck) ends::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  goals        4 of 5 items passed
+           fail bench_one_bank_hit_beats_per_cycle: 0.9309 (at least 1) [open: ...]
+   SIGNOFF OPEN llc_slice (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ====================  ====================
+sign-off check                         run 69                run 70
+=====================================  ====================  ====================
+setup, functional, SS                  -1.5 ps (1)           +4.8 ps
+hold, all modes and corners            +0.6 ps at FF         +0.6 ps at FF
+port skew, SS, TT and FF               36.2 ps               29.1, 33.1, 35.9 ps
+clock slew, TT                         51.0 ps               51.0 ps
+static drop, VDD and VSS               not run               1.49%, 1.56%
+DRC deck                               stopped unfinished    passes, 360 of 1800 windows
+LVS, equivalence, gate simulation      not run               pass
+mutants, all and control               not run               93% and 85%
+coverage, lines and branches           not run               99.8% and 99.7%
+power, TT, workload                    not run               322.7 mW
+=====================================  ====================  ====================
+
+The DRC deck ran on 360 of the die's 1,800 windows, the draw of the default
+seed, and 283,653 markers lie in 17 rules that stock blocks break too, which
+the deck does not judge. The two listings added after run 34 were part of
+this run and pass. The only open item is the one-bank streaming goal, which
+needs more command credits per bank in the RTL and stands in the pending
+list.
+
+On the same databases ``make flat-timing`` reads 614.5 ps of insertion and
+116.3 ps of skew at SS, and 138.5 ps of skew at FF, against 590 ps and
+100 ps, so the clock budget stays open. Flat hold is +0.9 ps at FF on the same
+``mem_wb_data[73]`` register that sign-off names. Flat setup at SS is
+-59.1 ps on the scan path from ``scan_in[33]`` to the SI pin of a fill buffer
+register in ``u_bank3``. The functional constraints time that pin, because
+the scan flop's view carries one setup check on SI with no condition on
+``scan_en``. Sign-off times the slice with the bank's timing view, whose
+setup check at ``scan_in[4]`` is 25.2 ps at SS, and reads no functional miss
+there, while in the shift mode the same path passes by 5.3 ns. The path is
+false in the functional mode, where ``scan_en`` is held low, but the 59 ps
+between the bank's view and the flat netlist on it has not been traced, and
+it stands as an open weakness of the bank's view. ``make scan-shift`` passes (34 chains of the slice intact after 2,444
+shift cycles) and ``make reset-x`` passes. ``make handoff-870`` built every
+view of the slice from run 70.

@@ -91,10 +91,19 @@ $(ECO_SLICE)/hold/6_final.odb: $(ECO_SLICE)/hold/routed.odb $(ECO_SLICE)/hold_fi
 ECO_SLEW = SLEW_LIMIT=320 SLEW_VT='LVT SLVT' SLEW_SETUP_MARGIN=3 SLEW_HOLD_FLOOR=8
 $(ECO_SLICE)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(ECO_SLEW))
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/hold/6_final.odb $(ECO_SLICE)/slew.md5
+$(ECO_SLICE)/slew/6_final.odb: $(ECO_SLICE)/hold/6_final.odb $(ECO_SLICE)/slew.md5
 	$(SLICE_ECO) run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=slew CORNERS='$(ECO_CORNERS)' $(ECO_SLEW) \
 		SLEW_DATABASE=$(ECO_SLICE)/hold/6_final.odb SLEW_SPEF=$(ECO_SLICE)/hold/6_final.spef \
-		SLEW_SDC=constraints/llc_slice_func_905.sdc SLEW_OUTPUT=$(ECO_SLICE)
+		SLEW_SDC=constraints/llc_slice_func_905.sdc SLEW_OUTPUT=$(ECO_SLICE)/slew
+
+# Second round, Vt swaps on the slew round's extraction with SLVT offered to LVT cells too
+$(ECO_SLICE)/round2.md5: FORCE
+	$(call stamp,eco/llc_slice_round2.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc, \
+		ECO_VT $(ECO_VT) ECO_CORNERS $(ECO_CORNERS))
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/slew/6_final.odb $(ECO_SLICE)/round2.md5
+	$(SLICE_ECO) run RUN_SCRIPT=eco/llc_slice_round2.tcl RUN_LOG_NAME_STEM=round2 CORNERS='$(ECO_CORNERS)' \
+		ROUND_DATABASE=$(ECO_SLICE)/slew/6_final.odb ROUND_SPEF=$(ECO_SLICE)/slew/6_final.spef \
+		ROUND_SDC=constraints/llc_slice_func_905.sdc ROUND_OUTPUT=$(ECO_SLICE)
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb $(ECO_BANK)/6_final.gds
 	$(SLICE_ECO) do-gds

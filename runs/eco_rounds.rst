@@ -136,3 +136,44 @@ the repair's own figure on run 47, and
 leaves hold at FF 3.6 ps short, which the hold round after it is there to
 mend. The trial was neither signed off nor checked by the round check, and
 the slice's round on the closed 870 MHz database has not run.
+
+Slice, second round
+-------------------
+
+Run 71 is the slice's 905 MHz revision on the closed 870 MHz database of
+run 70 (``make eco-slice``). Its first round read::
+
+   Repair before, slow: setup -39.2 ps (total -916.9 ps), hold 10.9 ps (total 0.0 ps)
+   Repair on global routes, slow: setup -60.0 ps (total -372.3 ps), hold 15.9 ps (total 0.0 ps)
+   Repair: 2850 cells added, 4 of 69356 cells moved, 5734 nets to route again
+   Repair routed, slow: setup -27.4 ps (total -115.3 ps), hold 14.9 ps (total 0.0 ps)
+   Repair final, slow: setup -2.2 ps (total -2.2 ps), hold 14.9 ps (total 0.0 ps)
+   Repair final, fast: setup 217.2 ps (total 0.0 ps), hold 1.8 ps (total 0.0 ps)
+   Repair: 0 of 64668 cells SLVT (0.00%)
+
+Its full route took 1 hour 15 minutes at 8 threads. The one end that it left
+short is again the feedthrough from ``scan_in[33]`` to
+``u_bank3/scan_in[4]``, whose three buffers are LVT already. The slew round
+swaps RVT cells alone, as the frozen 870 MHz build needs, so a second round
+(``eco/llc_slice_round2.tcl``) now follows it. It takes each cell of a path
+under 3 ps one flavour faster, RVT to LVT or LVT to SLVT, the slowest stage
+first, and undoes a swap that gains nothing or that brings any path through
+the cell under 8 ps of hold. No wire changes.
+
+Before it ran in the build, the second round was tried alone on a copy of
+run 70's final database, timed at 1.105 ns with the revised bank's views, as
+run 72::
+
+   Round 2 before, slow: setup -39.2 ps (total -916.9 ps), hold 10.9 ps (total 0.0 ps)
+   Round 2 swap: place21648 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, u_bank3/scan_in[4] from -1.8 ps to 7.9 ps
+   Round 2: 51 cells swapped, 5 undone, 0 endpoints under 3 ps after
+   Round 2 after, slow: setup 3.1 ps (total 0.0 ps), hold 10.9 ps (total 0.0 ps)
+   Round 2 after, fast: setup 215.6 ps (total 0.0 ps), hold 0.7 ps (total 0.0 ps)
+   Round 2: 4 of 61818 cells SLVT (0.01%)
+
+On the extraction of the 870 MHz route, 47 LVT and 4 SLVT swaps thus close
+setup at 1.105 ns in the round's own timing, with no wire, buffer or move,
+where the first round's repair on global routes read the same paths up to
+60 ps short and routed 5,734 nets again. Run 72 was neither signed off nor
+checked by the round check, and the build keeps the first round in front of
+the second.

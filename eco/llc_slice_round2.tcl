@@ -1,13 +1,12 @@
-# Slice top llc_slice, second timing round of the 905 MHz revision: setup by Vt swap on the final extraction
+# Slice top llc_slice, second timing round of the 905 MHz revision: slew and setup by Vt swap on the final extraction
 
 # After the first round, its hold round and its slew round, the round's own timing left the feedthrough
-# from scan_in[33] to u_bank3/scan_in[4] 2.2 ps short at SS, through three buffers that are LVT already.
+# from scan_in[33] to u_bank3/scan_in[4] 1.5 ps short at SS, through three buffers that are LVT already.
 # The slew round swaps RVT cells alone, as the frozen 870 MHz build needs, so this round takes each cell on
 # a late path one flavour faster, LVT to SLVT included. The twins share outline and pins, so every wire
 # and the extraction stay as they are.
 set setup_margin 3
 set hold_floor 8
-set flavours {R L SL}
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set output $::env(ROUND_OUTPUT)
@@ -92,6 +91,61 @@ proc path_stages {name} {
 report_corners "before"
 report_checks -path_delay max -format end -group_path_count 10 -digits 1
 
+# One flavour faster for a cell, or nothing where it is the fastest already
+proc faster_twin {master} {
+  set flavours {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return {}
+  }
+  set next [lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]
+  if {$next eq {} || [llength [get_lib_cells -quiet */$stem$next]] == 0} {
+    return {}
+  }
+  return $stem$next
+}
+
+# Pins of standard cells over the slew limit at any corner
+# Sign-off reads slew at every cell pin, and on the first round's route one output buffer's input read
+# 333 ps at SS behind a driver whose own pin read under the limit. The slew round looks at driver pins
+# alone. The pins of the banks and macros are left out, as sign-off leaves them out.
+proc slow_pins {limit} {
+  set cells {}
+  foreach cell [get_cells *] {
+    if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+      lappend cells $cell
+    }
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects $cells] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Faster drivers of slow pins
+set slew_limit 320
+set slew_swapped 0
+foreach pin [slow_pins $slew_limit] {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq {}} continue
+  set inst [$driver instance]
+  set before [get_property $pin slew_max]
+  while {[get_property $pin slew_max] > $slew_limit} {
+    set master [get_property $inst ref_name]
+    set faster [faster_twin $master]
+    if {$faster eq {}} break
+    replace_cell $inst $faster
+    incr slew_swapped
+  }
+  puts [format "Round 2 slew: %s driven by %s %s, %.1f ps to %.1f ps" [get_full_name $pin] [get_full_name $inst] \
+    [get_property $inst ref_name] $before [get_property $pin slew_max]]
+}
+puts "Round 2: $slew_swapped slew swaps, [llength [slow_pins $slew_limit]] pins over $slew_limit ps after"
+report_corners "after slew swaps"
+
 # One flavour faster for each cell of a late path
 # A swap is undone if the endpoint gains nothing, or if any path through the cell falls under the hold
 # floor at any corner. The banks are not the round's, so a late end at a bank pin is worked on the top's
@@ -104,17 +158,15 @@ foreach name [late_ends $setup_margin] {
     if {$slack >= $setup_margin} break
     set inst [get_cells [lindex $stage 0]]
     set master [get_property $inst ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} continue
-    set next [lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]
-    if {$next eq {} || [llength [get_lib_cells -quiet */$stem$next]] == 0} continue
-    if {[hold_slack $inst] < $hold_floor} continue
-    replace_cell $inst $stem$next
+    set faster [faster_twin $master]
+    if {$faster eq {} || [hold_slack $inst] < $hold_floor} continue
+    replace_cell $inst $faster
     if {[setup_slack $name] <= $slack || [hold_slack $inst] < $hold_floor} {
       replace_cell $inst $master
       incr undone
       continue
     }
-    puts [format "Round 2 swap: %s %s to %s, %s from %.1f ps to %.1f ps" [lindex $stage 0] $master $stem$next $name \
+    puts [format "Round 2 swap: %s %s to %s, %s from %.1f ps to %.1f ps" [lindex $stage 0] $master $faster $name \
       $slack [setup_slack $name]]
     incr swapped
   }

@@ -7,7 +7,9 @@ databases (``make eco-bank``, ``make eco-slice``). A round is
 runs the flow's repair after the route (``flow/route_repair.tcl``) at 1.105 ns.
 The 870 MHz design gets the same repair with LVT alone, so a round only adds
 what the shorter period needs, with SLVT offered after LVT within the
-specification's cap of 35% of a level's cells.
+specification's cap of 35% of a level's cells. The slice's first round is
+followed by the hold and slew rounds of the 870 MHz build and by a second
+round, which only swaps Vt on the final extraction.
 
 Rounds
 ------
@@ -159,6 +161,33 @@ swaps RVT cells alone, as the frozen 870 MHz build needs, so a second round
 under 3 ps one flavour faster, RVT to LVT or LVT to SLVT, the slowest stage
 first, and undoes a swap that gains nothing or that brings any path through
 the cell under 8 ps of hold. No wire changes.
+
+The hold round after the first round put 45 buffers ahead of the pins under
+its target of 8 ps and routed their 87 nets clean in its first session. The
+slew round found no slow pin and swapped two RVT cells for setup, and the
+second round took the one end left, at ``u_bank3/scan_in[4]``::
+
+   Hold round: 45 buffers added, 0 cells moved, 87 nets to route again
+   Hold round: route clean
+   Setup swaps: 2 cells swapped, 0 undone, 1 endpoints under 3 ps after
+   Round 2 slew: output978/A driven by place17557 BUFx2_ASAP7_75t_L, 333.0 ps to 299.9 ps
+   Round 2 swap: place21648 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, u_bank3/scan_in[4] from -1.5 ps to 8.1 ps
+   Round 2 after, slow: setup 3.1 ps (total 0.0 ps), hold 10.9 ps (total 0.0 ps)
+   Round 2 after, fast: setup 217.9 ps (total 0.0 ps), hold 6.4 ps (total 0.0 ps)
+   Round 2: 1 of 64713 cells SLVT (0.00%)
+
+The first sign-off of this layout (stopped once it had read its electrical
+check) failed slew at SS on one pin, the input of the output buffer of
+``mem_wb_data[55]``, at 333 ps against 320 ps. Its driver, a BUFx2, reads
+under the limit at its own pin, and the slew round looks at driver pins
+alone. The second round therefore first swaps the driver of every standard
+cell pin over the limit one flavour faster, as sign-off counts those pins,
+and took that BUFx2 to LVT (299.9 ps). A first try of that step counted the
+pins of the banks too and read up to 755 ps at SS at the banks' input pins
+(``u_bank0/fill_data[102]``, behind an SLVT BUFx6f), where sign-off does not
+judge slew. It was stopped, and those pins are now left out. The slew at the
+banks' input pins was not read on the 870 MHz database, and what the bank's
+input stages see there has not been traced.
 
 Before it ran in the build, the second round was tried alone on a copy of
 run 70's final database, timed at 1.105 ns with the revised bank's views, as

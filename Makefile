@@ -288,6 +288,7 @@ signoff: llc_bank-repair llc_slice-repair
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) bank-pin-slew || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-slice || status=1; \
 	exit $$status

@@ -4,10 +4,15 @@
 BANK_DATABASE ?= build/llc_bank/results/asap7/llc_bank/repair/6_final.odb
 SLICE_DATABASE ?= build/llc_slice/results/asap7/llc_slice/$(SLICE_VARIANT)/6_final.odb
 
-.PHONY: scan-shift reset-x
+.PHONY: scan-shift reset-x bank-pin-slew
 
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) tb/scan_shift/run_scan_shift.sh $(BANK_DATABASE) $(SLICE_DATABASE) build/netlist_sims/scan_shift
 
 reset-x:
 	FLOW_HOME=$(FLOW_HOME) tb/reset_x/run_reset_x.sh $(BANK_DATABASE) $(SLICE_DATABASE) build/netlist_sims/reset_x
+
+# Slew at the banks' input pins, at SS on the slice's own extraction
+bank-pin-slew:
+	$(SLICE_BACKEND) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=scripts/bank_pin_slew.tcl RUN_LOG_NAME_STEM=bank_pin_slew \
+		CORNERS=slow PIN_SLEW_DATABASE=$(SLICE_DATABASE) PIN_SLEW_SPEF=$(basename $(SLICE_DATABASE)).spef

@@ -664,3 +664,44 @@ between the bank's view and the flat netlist on it has not been traced, and
 it stands as an open weakness of the bank's view. ``make scan-shift`` passes (34 chains of the slice intact after 2,444
 shift cycles) and ``make reset-x`` passes. ``make handoff-870`` built every
 view of the slice from run 70.
+
+Slew at the banks' input pins
+-----------------------------
+
+Sign-off's electrical check reads slew at the pins of standard cells, and
+the bank's timing view sets no slew limit at its input pins, so slew at the
+banks' pins is judged by neither. A probe of run 70's final database in
+OpenROAD at SS (run 73, the flow's own extraction and functional
+constraints) read it at every input pin of the four banks, and is now our
+own check ``make bank-pin-slew``, which fails on run 70::
+
+   Bank pin slew: 2384 bank input pins, 926 over 320 ps, worst u_bank2/wr_data[39] 997.4 ps
+   Bank pin slew: wr_data, 473 pins over 320 ps
+   Bank pin slew: fill_data, 436 pins over 320 ps
+   BANK PIN SLEW FAIL
+
+The probe read 373.5 ps at ``u_bank3/scan_in[4]``. The rest are 17 pins of ``scan_in``, ``cmd_line``, ``fill_buffer``,
+``fill_last``, ``fill_valid`` and ``rst_n``. The top's drivers read under
+320 ps at their own pins, and the slow edges come from the wire to the bank
+pin. The bank's view gives its input checks as single values, whatever the
+input slew, so the slice's sign-off times these pins as if their edges were
+sharp, and the bank itself was signed off with a BUFx4 driving its inputs.
+
+Flat timing reads the bank's own cells behind those edges. On run 70 it
+finds five setup misses at SS, all at SI pins of the first register of a
+bank's scan chain behind a ``scan_in`` feedthrough (-59.1, -39.3, -32.0,
+-26.1 and -20.0 ps, 176.4 ps in all), and no miss on the ``wr_data`` and
+``fill_data`` paths. On the worst of them the bank's first buffer takes
+217.4 ps with the wire before it, where the slice's own timing puts the
+edge at the bank pin 123.6 ps after the top's last buffer and a setup check
+of 25.2 ps behind it. We take the slow edge to be the cause of the 59 ps
+between sign-off and flat timing on that path, which the scalar checks of
+the view cannot show, but a bank report with that input slew was not run.
+
+The specification's slew limit of 320 ps is therefore missed at 926 bank
+pins, and only our own check fails on it. The fix that we
+would make is to give the banks' input pins the limit in the slice's
+constraints, so that the repair buffers these nets, which means building the
+slice again from its placement and freezing its netlist again. It has not
+been made. The check did not run on the 905 MHz slice, whose SLVT cell the
+flow's own libraries for the 870 MHz build do not hold.

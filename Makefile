@@ -277,6 +277,18 @@ flat-timing:
 	done; \
 	exit $$status
 
+# Flat timing of the 905 MHz revision, from the databases of the ECO rounds
+.PHONY: flat-timing-905
+flat-timing-905:
+	mkdir -p build/flat_timing_905
+	status=0; \
+	for corner in slow fast; do \
+		FLAT_CORNER=$$corner FLAT_SLICE_VARIANT=repair FLAT_REVISION=905 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+			> build/flat_timing_905/$$corner.log 2>&1 || status=1; \
+		grep -E '^Flat|^FLAT' build/flat_timing_905/$$corner.log; \
+	done; \
+	exit $$status
+
 # Sign-off of both revisions at both levels from a clean checkout: layouts, the signoff command, the 905 MHz
 # rounds with their own sign-off, then our own checks
 signoff: llc_bank-repair llc_slice-repair
@@ -286,6 +298,7 @@ signoff: llc_bank-repair llc_slice-repair
 	$(MAKE) eco-bank || status=1; \
 	$(MAKE) eco-slice || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing-905 || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) bank-pin-slew || status=1; \

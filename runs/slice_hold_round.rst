@@ -644,7 +644,10 @@ power, TT, workload                    not run               322.7 mW
 
 The DRC deck ran on 360 of the die's 1,800 windows, the draw of the default
 seed, and 283,653 markers lie in 17 rules that stock blocks break too, which
-the deck does not judge. The two listings added after run 34 were part of
+the deck does not judge. A second run of the deck alone with another draw
+(``--only drc --seed 2``, 98 minutes at ``-j 3``) passes on the 360
+windows of its draw, with 288,705 markers in the same 17 rules. The two draws may
+share windows, and the rest of the die was not checked. The two listings added after run 34 were part of
 this run and pass. The only open item is the one-bank streaming goal, which
 needs more command credits per bank in the RTL and stands in the pending
 list.

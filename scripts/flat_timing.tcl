@@ -3,6 +3,14 @@
 set corner $::env(FLAT_CORNER)
 set bank_results build/llc_bank/results/asap7/llc_bank/repair
 set slice_results build/llc_slice/results/asap7/llc_slice/$::env(FLAT_SLICE_VARIANT)
+set constraints constraints/llc_slice_func.sdc
+
+# The 905 MHz revision's databases and constraints
+if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) eq "905"} {
+  set bank_results build/eco/llc_bank
+  set slice_results build/eco/llc_slice
+  set constraints constraints/llc_slice_func_905.sdc
+}
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set failures {}
 
@@ -43,7 +51,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 # Constraints
 # The slice's functional constraints, after the tree, and the bank's 10% derates on its own macros.
 set ::clock_tree_built 1
-read_sdc constraints/llc_slice_func.sdc
+read_sdc $constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]

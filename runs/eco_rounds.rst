@@ -32,6 +32,12 @@ bank   1      -40.4 / -2,142.7 ps to           +29.3 / +11.0    0        101    
 bank   1      -40.4 / -2,142.7 ps to           +29.3 / +11.0    1        168      3      1 of    0%     49     run 46      PASS
               +6.1 / 0 ps                      ps to +27.9 /                             34,245
                                                +10.8 ps
+bank   1      -40.4 / -2,142.7 ps to           +29.3 / +11.0    1        168      3      1 of    0%     66     run 64      PASS
+              +6.1 / 0 ps                      ps to +27.9 /                             34,245
+                                               +10.8 ps
+slice  1, 2   -39.2 / -916.9 ps to             +10.9 / +0.7     20       179      2,895  4 of    0.00%  71     run 70      see below
+              +3.1 / 0 ps                      ps to +10.9 /                             69,356  (1)
+                                               +6.4 ps
 =====  =====  ===============================  ===============  =======  =======  =====  ======  =====  =====  ==========  ===========
 
 Bank, round 1
@@ -206,3 +212,34 @@ where the first round's repair on global routes read the same paths up to
 60 ps short and routed 5,734 nets again. Run 72 was neither signed off nor
 checked by the round check, and the build keeps the first round in front of
 the second.
+
+Slice sign-off at 905 MHz
+-------------------------
+
+Sign-off of run 71 (``make eco-slice``, ``-j 8``, 68 minutes) passed 30
+checks and failed only the record check, because ``runs/signoff.csv`` had no
+row for ``llc_slice_905`` yet::
+
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for llc_slice_905: run once with --record, and commit it
+   figures: ... power_mw=329.52 period_ns=1.105 setup_slack_ns=0.003121 hold_slack_ns=0.005333 ...
+   SIGNOFF FAIL llc_slice_905 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Its goals passed because the revision's configuration lacked the plan's
+one-bank streaming goal, which the 870 MHz configuration carries. The RTL is
+the same, so the revision has the same 0.93 beats per cycle, and the goal
+was added to the revision's configuration with its pending row. The round
+check passed::
+
+   ECO: 4 of 69356 cells moved (0.01%), 20 resized, 179 swapped to another Vt, 2895 buffers added
+   ECO: 1 of 64713 placed cells SLVT (0.00%)
+   ECO: 14 macros checked
+   ECO: 171345 supply shapes and pins checked
+   ECO: 4754 clock tree cells, 4730 clock nets checked
+   ECO check of llc_slice passed
+
+Flat timing at 1.105 ns (``make flat-timing-905``) reads 616.5 ps of
+insertion and 116.6 ps of skew at SS, 138.9 ps of skew at FF, setup -78.0 ps
+at SS on the same ``scan_in[33]`` feedthrough as at 870 MHz (251.1 ps in
+all) and hold +7.7 ps at FF. ``make handoff-905`` built every view of the
+slice from run 71.

@@ -132,6 +132,12 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 two sessions
 70   llc_slice  setup swaps on 69,    +4.8       0            +0.6      n/a              0      n/a          slice_hold_round.rst
                 full sign-off
+71   llc_slice  905 MHz rounds 1       +3.1       0            +5.3      n/a              0      n/a          eco_rounds.rst
+                and 2 on 70
+72   llc_slice  905 MHz round 2        +3.1       0            +0.7      n/a              n/a    n/a          eco_rounds.rst
+                alone, trial on 70
+73   llc_slice  slew at bank pins     n/a        n/a          n/a       n/a              n/a    n/a          slice_hold_round.rst
+                of 70
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -185,4 +191,6 @@ its slack is the round's own timing of its extraction at 1.105 ns. Run
 69's slack is sign-off's slack check after its hold and slew rounds.
 
 Run 70 is a full sign-off with the record written, after the setup swaps of
-the slew round on run 69's hold round.
+the slew round on run 69's hold round. Run 71's slack is sign-off's at 1.105 ns, and run 72's is the
+round's own timing of its extraction at 1.105 ns, at FF for hold. Run 73 is
+the probe that became ``make bank-pin-slew``.

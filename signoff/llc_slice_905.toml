@@ -96,3 +96,8 @@ min = 1.0
 [[goal]]
 figure = "bench_pressure_hit_beats_per_cycle"
 min = 1.0
+
+# The plan's section Queues and credits has one bank alone stream a beat every cycle, as at 870 MHz.
+[[goal]]
+figure = "bench_one_bank_hit_beats_per_cycle"
+min = 1.0

@@ -138,7 +138,8 @@ The 905 MHz revision's reference is measured on its own databases, by its
 sign-off runs, and the hand-off's constraint sessions print it at each corner
 as well (``build/handoff/work/<revision>/<level>/constraints_func.log``). For
 the bank of run 66 they print the same 239.9, 176.5 and 141.8 ps as for the
-870 MHz bank, because its round left the clock's cells alone.
+870 MHz bank, because its round left the clock's cells alone. For the slice
+of run 71 they print 518.8, 399.6 and 334.3 ps, within 0.1 ps of run 70.
 
 The tap must deliver the clock to the slice's ``clk`` pin with the same
 insertion as to the neighbours' clock pins. The neighbours' port registers that

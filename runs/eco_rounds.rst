@@ -35,7 +35,7 @@ bank   1      -40.4 / -2,142.7 ps to           +29.3 / +11.0    1        168    
 bank   1      -40.4 / -2,142.7 ps to           +29.3 / +11.0    1        168      3      1 of    0%     66     run 64      PASS
               +6.1 / 0 ps                      ps to +27.9 /                             34,245
                                                +10.8 ps
-slice  1, 2   -39.2 / -916.9 ps to             +10.9 / +0.7     20       179      2,895  4 of    0.00%  71     run 70      see below
+slice  1, 2   -39.2 / -916.9 ps to             +10.9 / +0.7     20       179      2,895  4 of    0.00%  71     run 70      OPEN, run 74
               +3.1 / 0 ps                      ps to +10.9 /                             69,356  (1)
                                                +6.4 ps
 =====  =====  ===============================  ===============  =======  =======  =====  ======  =====  =====  ==========  ===========
@@ -243,3 +243,33 @@ insertion and 116.6 ps of skew at SS, 138.9 ps of skew at FF, setup -78.0 ps
 at SS on the same ``scan_in[33]`` feedthrough as at 870 MHz (251.1 ps in
 all) and hold +7.7 ps at FF. ``make handoff-905`` built every view of the
 slice from run 71.
+
+Run 74 is the revision's sign-off of the same database with the one-bank
+goal in place and ``--record`` (``-j 12``, 52 minutes). It ends::
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        9 of 10 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN llc_slice_905 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+==========================================  ==================  ==================
+sign-off check at 905 MHz                   run 71              run 74
+==========================================  ==================  ==================
+setup, functional, SS                       +3.1 ps             +3.1 ps
+hold, all modes and corners                 +5.3 ps at FF       +5.3 ps at FF
+port skew, SS, TT and FF                    passes              25.7, 30.0, 33.7 ps
+clock slew, TT                              passes              50.7 ps
+static drop, VDD and VSS                    passes              1.54%, 1.61%
+power, TT, workload                         329.5 mW            329.5 mW
+one-bank streaming goal                     not configured      0.93 against 1
+record                                      no row, error       written
+==========================================  ==================  ==================
+
+The worst setup path at SS runs from a writeback read pointer of the east
+column to ``u_memory.mem_wb_data[96]``, and the worst hold path at FF is the
+input ``req_data[27]`` to its ingress register. The [frozen] table finds no
+change of ports, logic, pins, pin order, outline or clock tree against run
+70. The revision's only open item is the same one-bank goal as at 870 MHz,
+with its pending row.

@@ -138,6 +138,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 alone, trial on 70
 73   llc_slice  slew at bank pins     n/a        n/a          n/a       n/a              n/a    n/a          slice_hold_round.rst
                 of 70
+74   llc_slice  905 MHz sign-off of    +3.1       0            +5.3      n/a              0      n/a          eco_rounds.rst
+                71 with record
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -193,4 +195,5 @@ its slack is the round's own timing of its extraction at 1.105 ns. Run
 Run 70 is a full sign-off with the record written, after the setup swaps of
 the slew round on run 69's hold round. Run 71's slack is sign-off's at 1.105 ns, and run 72's is the
 round's own timing of its extraction at 1.105 ns, at FF for hold. Run 73 is
-the probe that became ``make bank-pin-slew``.
+the probe that became ``make bank-pin-slew``. Run 74 is
+the revision's full sign-off of run 71 with the record written.

@@ -291,20 +291,55 @@ flat-timing-905:
 
 # Sign-off of both revisions at both levels from a clean checkout: layouts, the signoff command, the 905 MHz
 # rounds with their own sign-off, then our own checks
-signoff: llc_bank-repair llc_slice-repair
-	status=0; \
-	signoff run signoff/llc_bank.toml || status=1; \
-	signoff run signoff/llc_slice.toml || status=1; \
-	$(MAKE) eco-bank || status=1; \
-	$(MAKE) eco-slice || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	$(MAKE) flat-timing-905 || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) reset-x || status=1; \
-	$(MAKE) bank-pin-slew || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) check-floorplan-slice || status=1; \
-	exit $$status
+# Each step keeps its log and exit status in build/release/, and runs again only when a file of the project
+# or a database that it reads has changed. A make signoff that was stopped therefore goes on with the steps
+# not yet done, and make -j2 signoff runs two steps side by side. Every step runs even after one has failed.
+RELEASE = build/release
+RELEASE_FILES = Makefile $(wildcard *.mk) $(sort $(shell find rtl tb tests constraints signoff flow eco scripts -type f))
+RELEASE_STEPS = $(addprefix $(RELEASE)/,$(addsuffix .status,llc_bank llc_slice eco-bank eco-slice flat-timing \
+	flat-timing-905 scan-shift reset-x bank-pin-slew check-floorplan check-floorplan-slice))
+release_step = mkdir -p $(@D); { $(1); } > $(@:.status=.log) 2>&1; echo $$? > $@; \
+	echo "$(notdir $(@:.status=)): exit $$(cat $@)"
+
+$(RELEASE)/files.md5: FORCE
+	$(call stamp,$(RELEASE_FILES))
+
+# The signoff command at 870 MHz, on four cores each, so that a layout step can run beside it
+$(RELEASE)/llc_bank.status: $(RELEASE)/files.md5 $(BANK_REPAIRED)/6_final.gds
+	$(call release_step,signoff run signoff/llc_bank.toml -j 4)
+$(RELEASE)/llc_slice.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
+	$(call release_step,signoff run signoff/llc_slice.toml -j 4)
+
+# Rounds of the 905 MHz revision with their sign-off and round check
+# The slice's round waits for the bank's, whose views it reads.
+$(RELEASE)/eco-bank.status: $(RELEASE)/files.md5 $(BANK_REPAIRED)/6_final.gds
+	$(call release_step,$(MAKE) eco-bank)
+$(RELEASE)/eco-slice.status: $(RELEASE)/files.md5 $(RELEASE)/eco-bank.status $(SLICE_REPAIRED)/6_final.gds
+	$(call release_step,$(MAKE) eco-slice)
+
+# Own checks
+$(RELEASE)/flat-timing.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
+	$(call release_step,$(MAKE) flat-timing)
+$(RELEASE)/flat-timing-905.status: $(RELEASE)/files.md5 $(RELEASE)/eco-slice.status
+	$(call release_step,$(MAKE) flat-timing-905)
+$(RELEASE)/scan-shift.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
+	$(call release_step,$(MAKE) scan-shift)
+$(RELEASE)/reset-x.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
+	$(call release_step,$(MAKE) reset-x)
+$(RELEASE)/bank-pin-slew.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
+	$(call release_step,$(MAKE) bank-pin-slew)
+$(RELEASE)/check-floorplan.status: $(RELEASE)/files.md5 $(BANK_RESULTS)/3_3_place_gp.odb
+	$(call release_step,$(MAKE) check-floorplan)
+$(RELEASE)/check-floorplan-slice.status: $(RELEASE)/files.md5 $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call release_step,$(MAKE) check-floorplan-slice)
+
+# Verdicts
+signoff: $(RELEASE_STEPS)
+	@for step in $(RELEASE_STEPS); do \
+		printf '%-24s exit %s  %s\n' $$(basename $$step .status) "$$(cat $$step)" \
+			"$$(grep -hiE 'pass|fail' $${step%.status}.log | tail -1)"; \
+	done
+	@! grep -qvx 0 $(RELEASE_STEPS)
 
 # Protocol models
 model:

@@ -297,7 +297,7 @@ flat-timing-905:
 RELEASE = build/release
 RELEASE_FILES = Makefile $(wildcard *.mk) $(sort $(shell find rtl tb tests constraints signoff flow eco scripts -type f))
 RELEASE_STEPS = $(addprefix $(RELEASE)/,$(addsuffix .status,llc_bank llc_slice eco-bank eco-slice flat-timing \
-	flat-timing-905 scan-shift reset-x bank-pin-slew check-floorplan check-floorplan-slice))
+	flat-timing-905 scan-shift reset-x bank-pin-slew bank-pin-slew-905 check-floorplan check-floorplan-slice))
 release_step = mkdir -p $(@D); { $(1); } > $(@:.status=.log) 2>&1; echo $$? > $@; \
 	echo "$(notdir $(@:.status=)): exit $$(cat $@)"
 
@@ -328,6 +328,8 @@ $(RELEASE)/reset-x.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
 	$(call release_step,$(MAKE) reset-x)
 $(RELEASE)/bank-pin-slew.status: $(RELEASE)/files.md5 $(SLICE_REPAIRED)/6_final.gds
 	$(call release_step,$(MAKE) bank-pin-slew)
+$(RELEASE)/bank-pin-slew-905.status: $(RELEASE)/files.md5 $(RELEASE)/eco-slice.status
+	$(call release_step,$(MAKE) bank-pin-slew-905)
 $(RELEASE)/check-floorplan.status: $(RELEASE)/files.md5 $(BANK_RESULTS)/3_3_place_gp.odb
 	$(call release_step,$(MAKE) check-floorplan)
 $(RELEASE)/check-floorplan-slice.status: $(RELEASE)/files.md5 $(SLICE_RESULTS)/3_3_place_gp.odb

@@ -4,7 +4,7 @@
 BANK_DATABASE ?= build/llc_bank/results/asap7/llc_bank/repair/6_final.odb
 SLICE_DATABASE ?= build/llc_slice/results/asap7/llc_slice/$(SLICE_VARIANT)/6_final.odb
 
-.PHONY: scan-shift reset-x bank-pin-slew
+.PHONY: scan-shift reset-x bank-pin-slew bank-pin-slew-905
 
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) tb/scan_shift/run_scan_shift.sh $(BANK_DATABASE) $(SLICE_DATABASE) build/netlist_sims/scan_shift
@@ -15,4 +15,11 @@ reset-x:
 # Slew at the banks' input pins, at SS on the slice's own extraction
 bank-pin-slew:
 	$(SLICE_BACKEND) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=scripts/bank_pin_slew.tcl RUN_LOG_NAME_STEM=bank_pin_slew \
-		CORNERS=slow PIN_SLEW_DATABASE=$(SLICE_DATABASE) PIN_SLEW_SPEF=$(basename $(SLICE_DATABASE)).spef
+		CORNERS=slow PIN_SLEW_DATABASE=$(SLICE_DATABASE) PIN_SLEW_SPEF=$(basename $(SLICE_DATABASE)).spef \
+		PIN_SLEW_SDC=constraints/llc_slice_func.sdc
+
+# The same at 905 MHz, on the last round's database with the revision's flavours
+bank-pin-slew-905:
+	$(SLICE_ECO) run RUN_SCRIPT=scripts/bank_pin_slew.tcl RUN_LOG_NAME_STEM=bank_pin_slew CORNERS=slow \
+		PIN_SLEW_DATABASE=$(ECO_SLICE)/6_final.odb PIN_SLEW_SPEF=$(ECO_SLICE)/6_final.spef \
+		PIN_SLEW_SDC=constraints/llc_slice_func_905.sdc

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set limit 320
-foreach file [list $::env(PIN_SLEW_DATABASE) $::env(PIN_SLEW_SPEF)] {
+foreach file [list $::env(PIN_SLEW_DATABASE) $::env(PIN_SLEW_SPEF) $::env(PIN_SLEW_SDC)] {
   if {![file exists $file]} {
     puts "BANK PIN SLEW FAIL: $file is missing"
     exit 1
@@ -17,7 +17,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(PIN_SLEW_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc constraints/llc_slice_func.sdc
+read_sdc $::env(PIN_SLEW_SDC)
 set_propagated_clock [all_clocks]
 
 # Every input pin of every bank

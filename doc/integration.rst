@@ -53,6 +53,15 @@ missing ``make handoff-905`` stops at once and names it. Scan shift runs at
 its own 10 ns clock in both revisions, so both take the shift mode's
 constraints from ``constraints/<level>_shift.sdc``.
 
+The two revisions' functional constraints differ in one more line. The
+905 MHz ones set the cell libraries' slew limit of 320 ps on the whole design,
+because the bank's timing view has no limit on its inputs and the slice's
+repair would otherwise leave long top wires into the banks unbuffered. The
+870 MHz ones do not, and in that revision 926 of the banks' 2,384 input pins
+read over 320 ps at SS, up to 997 ps on ``wr_data`` and ``fill_data`` (run 73).
+The bank's timing view prices its input checks at one slew, so flat timing
+of the 870 MHz views sees those slow edges and the slice's own view does not.
+
 Every view is written by OpenROAD from the level's final database, one thread a
 session. The abstract, the netlist and the parasitics come from one session.
 The parasitics are extracted with the platform's extraction rules and via

@@ -273,3 +273,64 @@ input ``req_data[27]`` to its ingress register. The [frozen] table finds no
 change of ports, logic, pins, pin order, outline or clock tree against run
 70. The revision's only open item is the same one-bank goal as at 870 MHz,
 with its pending row.
+
+Slew limit at the banks' pins
+-----------------------------
+
+The probe of run 73 found 926 of the banks' 2,384 input pins over 320 ps of
+slew at SS on the 870 MHz slice, up to 997.4 ps, behind long top wires to
+``wr_data`` and ``fill_data`` (``runs/slice_hold_round.rst``). The cause is
+that the bank's timing view has no slew limit on its inputs, so no repair of
+the slice ever saw those pins. ``make bank-pin-slew-905`` reads run 71 the
+same way, with 922 pins over and the worst at 997.0 ps. The 870 MHz
+revision is frozen, so the fix goes into the 905 MHz revision alone. Its
+functional constraints now set the libraries' limit of 320 ps on the whole
+design, which gives the bank pins a limit and changes nothing for the cells,
+and the first round's repair buffers the long wires.
+
+Run 75 tried this at global routes on a copy of run 70's start database, with
+the first part of the first round and then the slew repair (4 threads, not
+routed)::
+
+   Trial on global routes, with limit: 816 of 2384 bank pins over 320 ps, worst 1403.7 ps
+   [INFO RSZ-0038] Inserted 1133 buffers in 566 nets.
+   Trial after repair_design: 0 of 2384 bank pins over 320 ps, worst 320.0 ps
+   Repair after repair_design, slow: setup -50.9 ps (total -366.3 ps), hold 15.9 ps (total 0.0 ps)
+
+Setup on global routes went from -60.0 to -50.9 ps, so the buffers also
+shorten the slow feedthroughs that limited the first round, and we started
+``make eco-slice`` with the new constraints as run 76 (8 threads). Its first
+round's setup repair on global routes ended at -34.4 ps, where run 71's
+stayed at -60.0 ps. After the full route (1 hour 18 minutes) the round read
+-36.4 ps on ``mem_wb_data`` registers, and 33 Vt swaps on the extraction
+ended it at +5.1 ps at SS, where run 71's first round ended at -2.2 ps::
+
+   Repair: 3982 cells added, 4 of 69356 cells moved, 7409 nets to route again
+   Repair routed, slow: setup -36.4 ps (total -250.0 ps), hold 13.9 ps (total 0.0 ps)
+   Repair final, slow: setup 5.1 ps (total 0.0 ps), hold 13.9 ps (total 0.0 ps)
+   Repair final, fast: setup 220.1 ps (total 0.0 ps), hold -7.1 ps (total -10.2 ps)
+
+The bank pin check of run 76's first round (``scripts/bank_pin_slew.tcl`` on
+``round1/6_final.odb`` with the revision's constraints) passes::
+
+   Bank pin slew: 2384 bank input pins, 0 over 320 ps, worst u_bank1/cmd_line[13] 308.9 ps
+   BANK PIN SLEW PASS
+
+==================================  ====================  ====================
+first round at 905 MHz              run 71                run 76
+==================================  ====================  ====================
+bank pins over 320 ps at SS         922, up to 997.0 ps   0, up to 308.9 ps
+cells added by the round            2,850                 3,982
+nets routed again                   5,734                 7,409
+setup on global routes, repaired    -60.0 ps              -34.4 ps
+setup after the route and swaps     -2.2 ps               +5.1 ps
+hold at FF after the route          +1.8 ps               -7.1 ps
+==================================  ====================  ====================
+
+The hold round of run 76 added 141 buffers (run 71's added 45), and its
+route met DRT-1231 twice and routed again each time, as the cure of
+``flow/route_markers.tcl`` does. The hold round, the slew round, the second
+round, the revision's sign-off, the round check, flat timing at 1.105 ns and
+``make bank-pin-slew-905`` on the final database had not finished when this
+record was written, so run 76 has no sign-off verdict yet, and the README
+keeps run 74's figures for the revision.

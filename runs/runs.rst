@@ -140,6 +140,10 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 of 70
 74   llc_slice  905 MHz sign-off of    +3.1       0            +5.3      n/a              0      n/a          eco_rounds.rst
                 71 with record
+75   llc_slice  905 MHz slew limit,    -50.9      -366.3       +10.0     n/a              n/a    n/a          eco_rounds.rst
+                trial on 70
+76   llc_slice  905 MHz rounds with    +5.1       0            -7.1      n/a              0      n/a          eco_rounds.rst
+                slew limit, round 1
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -197,3 +201,7 @@ the slew round on run 69's hold round. Run 71's slack is sign-off's at 1.105 ns,
 round's own timing of its extraction at 1.105 ns, at FF for hold. Run 73 is
 the probe that became ``make bank-pin-slew``. Run 74 is
 the revision's full sign-off of run 71 with the record written.
+
+Run 75's slack is the first round's own timing on global routes after its
+slew repair, at 4 threads and not routed. Run 76's is the first round's own
+timing of its extraction, before the hold round, at FF for hold.

@@ -327,10 +327,23 @@ setup after the route and swaps     -2.2 ps               +5.1 ps
 hold at FF after the route          +1.8 ps               -7.1 ps
 ==================================  ====================  ====================
 
-The hold round of run 76 added 141 buffers (run 71's added 45), and its
-route met DRT-1231 twice and routed again each time, as the cure of
-``flow/route_markers.tcl`` does. The hold round, the slew round, the second
-round, the revision's sign-off, the round check, flat timing at 1.105 ns and
-``make bank-pin-slew-905`` on the final database had not finished when this
-record was written, so run 76 has no sign-off verdict yet, and the README
-keeps run 74's figures for the revision.
+The hold round of run 76 added 141 buffers (run 71's added 45) and routed
+their 251 nets again. Its route met DRT-1231 twice and started again each
+time without the wire of the net at fault, as the cure of
+``flow/route_markers.tcl`` does, and the third route stayed at 475 markers
+from its fifth iteration on, mostly shorts on M2, M4 and M6::
+
+   Hold round: 141 buffers added, 0 cells moved, 251 nets to route again
+   Hold round after the buffers, slow: setup -4.6 ps (total -6.6 ps), hold 14.4 ps (total 0.0 ps)
+   Hold round after the buffers, fast: setup 221.1 ps (total 0.0 ps), hold 6.6 ps (total 0.0 ps)
+   [INFO DRT-0199]   Number of violations = 475.
+   Hold round: 475 route markers, route again without the wires of 180 nets
+
+Run 71's hold round had routed clean in its first session. The session of
+its own that routes the markers again (``flow/route_hold_final.tcl``) was
+still routing those 180 nets when this record was written. The slew round,
+the second round, the revision's sign-off, the round check, flat timing at
+1.105 ns and ``make bank-pin-slew-905`` on the final database had not run,
+so run 76 has no sign-off verdict yet, and the README keeps run 74's figures
+for the revision. Why the hold round's route left so many markers this time
+was not traced.

@@ -148,7 +148,11 @@ sign-off runs, and the hand-off's constraint sessions print it at each corner
 as well (``build/handoff/work/<revision>/<level>/constraints_func.log``). For
 the bank of run 66 they print the same 239.9, 176.5 and 141.8 ps as for the
 870 MHz bank, because its round left the clock's cells alone. For the slice
-of run 71 they print 518.8, 399.6 and 334.3 ps, within 0.1 ps of run 70.
+of run 76 they print 554.5, 433.1 and 366.6 ps, about 35 ps later than in
+run 70, because that revision's first round routed part of the top's trunk on
+M2. A chip that takes the 905 MHz slice must therefore clock the neighbours'
+facing port registers against this later reference, and not against the
+870 MHz slice's.
 
 The tap must deliver the clock to the slice's ``clk`` pin with the same
 insertion as to the neighbours' clock pins. The neighbours' port registers that

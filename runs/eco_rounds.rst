@@ -38,6 +38,9 @@ bank   1      -40.4 / -2,142.7 ps to           +29.3 / +11.0    1        168    
 slice  1, 2   -39.2 / -916.9 ps to             +10.9 / +0.7     20       179      2,895  4 of    0.00%  71     run 70      OPEN, run 74
               +3.1 / 0 ps                      ps to +10.9 /                             69,356  (1)
                                                +6.4 ps
+slice  1, 2   -39.2 / -916.9 ps to             +10.9 / +0.7     13       200      4,123  4 of    0%     76     run 70      OPEN, run 77
+              +3.1 / 0 ps                      ps to +12.8 /                             69,356
+                                               +1.5 ps
 =====  =====  ===============================  ===============  =======  =======  =====  ======  =====  =====  ==========  ===========
 
 Bank, round 1
@@ -339,11 +342,134 @@ from its fifth iteration on, mostly shorts on M2, M4 and M6::
    [INFO DRT-0199]   Number of violations = 475.
    Hold round: 475 route markers, route again without the wires of 180 nets
 
-Run 71's hold round had routed clean in its first session. The session of
-its own that routes the markers again (``flow/route_hold_final.tcl``) was
-still routing those 180 nets when this record was written. The slew round,
-the second round, the revision's sign-off, the round check, flat timing at
-1.105 ns and ``make bank-pin-slew-905`` on the final database had not run,
-so run 76 has no sign-off verdict yet, and the README keeps run 74's figures
-for the revision. Why the hold round's route left so many markers this time
-was not traced.
+Run 71's hold round had routed clean in its first session. Why the third
+route of run 76's hold round stalled at 475 markers was not traced.
+
+The session that routes the hold round's markers again ran once more from
+the saved ``hold/routed.odb``, after the previous one had stopped with its
+session. It routed the 180 nets from 1,152 markers after its first iteration
+to none after its sixth, in 40 minutes::
+
+   [INFO DRT-0199]   Number of violations = 1152.
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 0.
+   Hold round: route clean
+   Hold round routed, slow: setup -6.8 ps (total -14.0 ps), hold 20.4 ps (total 0.0 ps)
+   Hold round routed, fast: setup 210.4 ps (total 0.0 ps), hold 4.8 ps (total 0.0 ps)
+
+The slew round found no output pin over 320 ps and swapped 9 cells to LVT
+for setup, 8 of them on ``mem_wb_data`` paths, which took setup at SS from
+-6.8 to +3.1 ps. The second round swapped one buffer for slew
+(``place19626``, 322.7 to 296.2 ps at ``place19625/A``) and found no setup
+endpoint under its margin::
+
+   Setup swap: _55251_ AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_L, u_memory.mem_wb_data[185]$_DFF_P_/D from -6.8 ps to 28.5 ps
+   Setup swaps: 9 cells swapped, 0 undone, 0 endpoints under 3 ps after
+   Round 2 after, slow: setup 3.1 ps (total 0.0 ps), hold 12.8 ps (total 0.0 ps)
+   Round 2 after, fast: setup 220.7 ps (total 0.0 ps), hold 1.5 ps (total 0.0 ps)
+   Round 2: 0 of 65941 cells SLVT (0.00%)
+
+Run 77 is the revision's sign-off of run 76 (``signoff run
+signoff/llc_slice_905.toml -j 8 -D eco=build/eco --record``, 72 minutes). It
+ends as run 74 did, open on the one-bank goal alone::
+
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  frozen       6 of 6 items passed, 232 s
+   PASS  drc          3 of 3 items passed, 3221 s
+   OPEN  goals        9 of 10 items passed, 0 s
+   SIGNOFF OPEN llc_slice_905 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The round check and ``make bank-pin-slew-905`` on the final database pass::
+
+   ECO: 4 of 69356 cells moved (0.01%), 13 resized, 200 swapped to another Vt, 4123 buffers added
+   ECO: 0 of 65941 placed cells SLVT (0.00%)
+   ECO: 4754 clock tree cells, 4730 clock nets checked
+   ECO check of llc_slice passed
+   Bank pin slew: 2384 bank input pins, 0 over 320 ps, worst u_bank1/cmd_line[13] 308.9 ps
+   BANK PIN SLEW PASS
+
+==========================================  ==================  ==================
+905 MHz slice                               run 74 (of 71)      run 77 (of 76)
+==========================================  ==================  ==================
+setup, functional, SS                       +3.1 ps             +3.1 ps
+hold, all modes and corners                 +5.3 ps at FF       +2.2 ps at FF
+port skew, SS, TT and FF                    25.7, 30.0, 33.7    22.1, 28.9, 35.1
+                                            ps                  ps
+mean clock arrival at the port registers    518.8 ps            554.5 ps
+at SS
+clock slew, TT                              50.7 ps             53.2 ps
+static drop, VDD and VSS                    1.54%, 1.61%        1.55%, 1.62%
+power, TT, workload                         329.5 mW            329.6 mW
+SLVT cells                                  1                   0
+bank pins over 320 ps at SS                 922, up to 997.0    0, up to 308.9 ps
+                                            ps
+flat insertion at SS                        616.5 ps            650.6 ps
+flat skew at SS and FF                      116.6, 138.9 ps     114.4, 136.0 ps
+flat setup at SS                            -78.0 ps            -49.5 ps
+flat hold at FF                             +7.7 ps             +5.1 ps
+==========================================  ==================  ==================
+
+Flat setup is still short on a ``scan_in`` feedthrough, now from
+``scan_in[27]`` to ``u_bank2/u_write_queue.slot[1].high[233]``, 27 ps less
+than on run 71. The slew limit at the bank pins is therefore met at 905 MHz,
+and sign-off is as it was. But the clock reaches every register about 34 ps
+later than in run 71, and the next section gives the cause.
+
+Trunk wire on M2 in run 76
+--------------------------
+
+Flat timing's two extreme clock pins, ``u_bank2/u_control.b3_buffer[0]`` and
+an east response entry on the middle tap, both arrive 34 to 38 ps later than
+on run 70. In a report of both clock paths at SS (``report_checks
+-format full_clock_expanded``), every stage is within 3 ps of run 70's but
+``clock_trunk_2``, whose input net ``clock_trunk_1_net`` grew from 60.2 to
+94.9 ps::
+
+   run 70   1   24.7   27.3   41.0  101.4 ^ clock_trunk_1/Y (BUFx12f_ASAP7_75t_L)
+   run 70   3   56.3   66.4   60.2  161.6 ^ clock_trunk_2/Y (BUFx12f_ASAP7_75t_L)
+   run 76   1   24.4   15.5   38.6   99.0 ^ clock_trunk_1/Y (BUFx12f_ASAP7_75t_L)
+   run 76   3   57.9   71.1   94.9  193.9 ^ clock_trunk_2/Y (BUFx12f_ASAP7_75t_L)
+
+That net's wire in the DEF of run 70 lies on M6 and M7, 143 and 46 um. After
+run 76's first round 127 um of it run on M2, with 13 um left on M6 and 44 um
+on M7, and the hold, slew and second rounds did not touch it again. The other
+trunk, column and tap nets changed by a few microns at most.
+
+We first took the cause to be a name. The flow's hook before the global
+route (``flow/llc_slice_global_route.tcl``) keeps the clock type, which the
+router gives M6 and M7 alone, only for nets named as the tree script names
+them, such as ``clock_trunk_1``, and turns every other clock net into a
+signal. The final stage of the 870 MHz build adds ``_net`` to those names,
+and the start database of the round holds the trunk, column and tap nets as
+signals. Runs 78 and 79 tested that. Each is the first round on the same
+start database at 4 threads, stopped after its incremental global route with
+the guides written out, run 78 with a hook of the revision's own that gives
+those nets the clock type back after the flow's hook, and run 79 without it.
+Both repairs read as run 76's, the two guide files are equal byte for byte,
+and in both the trunk nets are of clock type again by the end of the global
+route::
+
+   Repair after setup repair, slow: setup -34.4 ps (total -34.4 ps), hold 15.9 ps (total 0.0 ps)
+   Repair: 3982 cells added, 4 of 69356 cells moved, 7409 nets to route again
+   Trial: clock_trunk_1_net CLOCK
+
+The guide files hold the same M6 stretch along the trunk's row for
+``clock_trunk_1_net`` in both runs, from x = 154.5 to 294.1 um::
+
+   154470 104880 294120 105450 M6
+   293550 104880 294120 133380 M7
+
+So the global route keeps ``clock_trunk_1_net`` on M6 and M7, and the name
+does not change it. The 127 um on M2 come from the detailed route, which the
+round runs on every net once it has destroyed every wire, and which laid
+that stretch outside the net's M6 guide. Why it did so was not traced, and
+no message of the route names the net. The hook of run 78 was not kept.
+
+A fix would keep the trunk's wires through the round's full route, which
+needs a change to the repair script that the frozen 870 MHz build runs too,
+or a copy of those wires inside the round. Neither was made or tried. Run 76
+and its sign-off are the revision's layout of record, with its clock about
+34 ps later than run 71's, which flat timing's insertion shows (650.6 ps
+against 616.5 ps at SS) and sign-off, which times the slice's own tree,
+passes.

@@ -144,6 +144,12 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 trial on 70
 76   llc_slice  905 MHz rounds with    +5.1       0            -7.1      n/a              0      n/a          eco_rounds.rst
                 slew limit, round 1
+77   llc_slice  905 MHz sign-off of    +3.1       0            +2.2      n/a              0      n/a          eco_rounds.rst
+                76 with record
+78   llc_slice  905 MHz round 1 with   -34.4      -34.4        +15.0     n/a              n/a    n/a          eco_rounds.rst
+                clock hook, trial
+79   llc_slice  905 MHz round 1        -34.4      -34.4        +15.0     n/a              n/a    n/a          eco_rounds.rst
+                without hook, trial
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -204,4 +210,8 @@ the revision's full sign-off of run 71 with the record written.
 
 Run 75's slack is the first round's own timing on global routes after its
 slew repair, at 4 threads and not routed. Run 76's is the first round's own
-timing of its extraction, before the hold round, at FF for hold.
+timing of its extraction, before the hold round, at FF for hold. Run 77 is
+the revision's full sign-off of run 76 with the record written. Runs 78 and 79
+are trials of the first round with and without a hook of the revision's own
+before the global route, stopped after their incremental global route, and
+their slack is the round's own timing on global routes after its repairs.

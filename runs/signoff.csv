@@ -55,15 +55,15 @@ llc_slice_905,bench_hit_beats_per_cycle,1
 llc_slice_905,bench_hit_latency_cycles,9
 llc_slice_905,bench_one_bank_hit_beats_per_cycle,0.9309
 llc_slice_905,bench_pressure_hit_beats_per_cycle,1
-llc_slice_905,cell_area_um2,11574.2
+llc_slice_905,cell_area_um2,11911.7
 llc_slice_905,core_area_um2,174674
 llc_slice_905,die_area_um2,176594
 llc_slice_905,excepted_endpoints,0
 llc_slice_905,exceptions,2
-llc_slice_905,hold_slack_ns,0.005333
+llc_slice_905,hold_slack_ns,0.002152
 llc_slice_905,period_ns,1.105
-llc_slice_905,power_mw,329.517
-llc_slice_905,setup_slack_ns,0.003121
+llc_slice_905,power_mw,329.604
+llc_slice_905,setup_slack_ns,0.003117
 llc_slice_905,synth_cells,61818
 llc_slice_905,timed_endpoints,75402
-llc_slice_905,wire_length_um,1.14331e+06
+llc_slice_905,wire_length_um,1.14464e+06

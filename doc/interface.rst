@@ -127,7 +127,9 @@ Configuration registers
 -----------------------
 
 A configuration request selects a register with ``req_addr[3:0]`` and carries
-its value in ``req_data``. Each one is acknowledged by one beat of kind 2.
+its value in ``req_data``. The bits above ``data[7:0]`` of a mask and above
+``data[1:0]`` of a parity injection are ignored, and so is all of ``req_data``
+for a flush. Each request is acknowledged by one beat of kind 2.
 
 =========  ==================  ======  ===================================================
 select     register            reset   effect
@@ -144,11 +146,23 @@ A mask of zero is refused with ``rsp_error`` high, and the old mask is kept. A
 tag-way mask applies to every request accepted after the configuration request.
 A data-way mask applies to every line allocation that a bank makes after the
 mask has reached it, which includes older requests that were still waiting in
-that bank. Requests accepted after a flush wait until its acknowledgement has
-been sent. When the flush is acknowledged, every line whose writes were all
-acknowledged before the flush was accepted has been accepted on ``mem_wb_*``,
-unless a parity error dropped it. A writeback always carries data that was
-written to that line since reset.
+that bank.
+
+A parity injection request sets both pending injections from ``data[0]`` and
+``data[1]``, so a 0 cancels one that is still pending, and a mask write leaves
+them as they are. The tag injection goes to the next tag write after the
+request, by a sector miss or a flush pass. The back-pointer injection goes to
+the next back-pointer write in each bank after the request has reached that
+bank, which can be that of an older request still waiting there. The plan of
+the LLC slice, section Parity errors, lists the passes that write a
+back-pointer.
+
+Requests accepted after a flush start only when it is done, so none of them
+reaches ``mem_req_*`` or ``mem_wb_*`` before its writebacks, but their
+responses may reach ``rsp_`` before its acknowledgement. When the flush is
+acknowledged, every line whose writes were all acknowledged before the flush
+was accepted has been accepted on ``mem_wb_*``, unless a parity error dropped
+it. A writeback always carries data that was written to that line since reset.
 The acknowledgement of a flush always has ``rsp_error`` low, also when the walk
 met a tag way that failed parity.
 
@@ -159,12 +173,12 @@ Every tag way and every back-pointer that a lookup reads is checked. A tag way
 whose parity fails is excluded from hits and from victim choice, its lines are
 never written back, and the next flush drops them and rewrites the way. When
 every way that the tag-way mask allows has failed, a sector miss replaces one
-of them instead and drops its lines. Until that flush, every request whose
-lookup reads that tag set has ``rsp_error`` high. A back-pointer whose parity
-fails is cleared, and its line is dropped without a writeback. The response of
-a request whose command finds a failed back-pointer anywhere in its data set
-has ``rsp_error`` high. An error that only an invalidation or a ``config``
-command finds is not reported.
+of them instead, chosen by count and PLRU like any victim, and drops its
+lines. Until that flush, every request whose lookup reads that tag set has
+``rsp_error`` high. A back-pointer whose parity fails is cleared, and its line
+is dropped without a writeback. The response of a request whose command finds
+a failed back-pointer anywhere in its data set has ``rsp_error`` high. An
+error that only an invalidation finds is not reported.
 
 A request with an error still completes. A read returns two beats, whose data
 may be stale, and a write is acknowledged. In detail:
@@ -218,12 +232,15 @@ eviction slot or command credit        a request that finds none waits at the in
 ingress queue, write data queue        ``req_ready`` depends on the slice's state alone, whatever the offered
                                        request, and is low while it cannot take a header and a beat to every
                                        bank, see Timing of a read hit and a write
-configuration against traffic          a mask applies to requests accepted after it, parity injection to
-                                       the next tag write and back-pointer write after it
+configuration against traffic          a tag-way mask and a tag injection apply to requests accepted after
+                                       it, a data-way mask and a back-pointer injection also to older
+                                       requests still waiting in a bank, see Configuration registers
 configuration acknowledgement          order against other responses is free
-flush against traffic                  older requests complete, possibly after the acknowledgement,
-                                       younger ones wait until it has been sent
-flush against flush                    the later flush starts after the earlier one is acknowledged
+flush against traffic                  older requests complete, possibly after the acknowledgement, and
+                                       younger ones start when the flush is done, see Configuration
+                                       registers
+flush against flush                    the later flush starts when the earlier one is done, and the
+                                       acknowledgements keep their order
 fills of different ids                 order is free, and beats of different fills may interleave
 reset in mid-traffic                   every transaction not yet answered is dropped, see Reset and scan
 scan in mid-traffic                    every transaction is lost, and the slice must be reset
@@ -428,12 +445,14 @@ reset up to its first open edge and while ``scan_en`` is high, ``rd_valid``,
 ``note_valid``, ``cmd_credit`` and ``wr_credit`` are low.
 
 A write's two data beats may reach the bank before, with or after its command.
-The top sends them at acceptance, so they never come later than the command.
-A command may run ahead of its data only while the top holds the two write
-data credits for that data, because the write data queue pairs a command
-with the slot that its data will fill and has only two slots. A bank that
-received a third write command ahead of its data with both slots taken would
-attach it to a slot in use.
+The top sends them at acceptance, at least two cycles ahead of the command. A
+bank that gets the second beat only in the command's own cycle holds the write
+in its retry queue, and its acknowledgement leaves ``rd_`` later than the plan
+of the LLC slice gives in section Bank pipeline. A command may run ahead of its
+data only while the top holds the two write data credits for that data,
+because the write data queue pairs a command with the slot that its data will
+fill and has only two slots. A bank that received a third write command ahead
+of its data with both slots taken would attach it to a slot in use.
 
 Commands
 ~~~~~~~~
@@ -447,13 +466,17 @@ op     name                 action
 3      replace write        invalidate the line of ``owner``, then act as write with a first-line installed note
 4      invalidate           invalidate the line of ``owner`` and answer with an invalidated note
 5      invalidate discard   as invalidate, but drop a dirty line without writeback
-6      config               ``line[7:0]`` data-way mask, ``line[8]`` inject a back-pointer parity error
+6      config               ``line[7:0]`` data-way mask, ``line[9]`` parity injection request, ``line[8]`` its
+                            back-pointer injection
 =====  ===================  ==============================================================
 
 For read, write and both replace commands ``cmd_line`` is the request's line.
 For both invalidate commands it is the old sector's line in this bank, that is
 the old tag with the line's C2, C1 and bank. A ``config`` command always
-carries the current data-way mask, also when it only sets the injection.
+carries the current data-way mask. ``line[9]`` is high only when the command
+comes from a parity injection request, and only then does the bank load its
+pending back-pointer injection from ``line[8]``. So ``line[8]`` low cancels a
+pending injection, and a ``config`` with ``line[9]`` low leaves it as it is.
 
 The bank keeps the order of commands that meet. A command waits behind every
 older waiting command of its set that has the same owner or the same line. A

@@ -139,14 +139,15 @@ Line miss
 ~~~~~~~~~
 
 The sector hits but the bank finds no line of that owner. The bank takes a free
-fill buffer and picks a data-way victim. An invalid way wins first, otherwise a
-per-set round-robin pointer picks one, in both cases only among ways that the
-data-way mask allows and no pending fill reserves. The bank writes the
-back-pointer with the new owner at once and reserves the way. It then sends
-``evicted`` for a valid victim (count minus one, dirty data to a writeback
-buffer), ``installed`` (count plus one) and ``miss`` with the line address. When
-both fill beats are in the buffer, the bank writes the pair and returns the
-data to the requester.
+fill buffer and picks a data-way victim among the ways that the data-way mask
+allows and no pending fill reserves. The lowest invalid one wins, otherwise the
+first one at or after the set's round-robin pointer, wrapping around after the
+last way. The pointer then moves to the way after the victim, but only when a
+valid line was replaced. The bank writes the back-pointer with the new owner at
+once and reserves the way. It then sends ``evicted`` for a valid victim (count
+minus one, dirty data to a writeback buffer), ``installed`` (count plus one)
+and ``miss`` with the line address. When both fill beats are in the buffer, the
+bank writes the pair and returns the data to the requester.
 
 Writes
 ~~~~~~
@@ -219,13 +220,14 @@ ignores a data-way mask of zero, so that a line miss always has a way to take.
 A flush holds every younger request at the ingress. The eviction sequencer
 then walks the 256 tag sets through T0, one pass at a time. Each pass evicts
 the lowest valid way of its set, or a way whose tag failed parity, through a
-slot, like a sector miss without a new sector, and writes the way invalid with
-good parity. A way whose tag failed parity gets ``invalidate discard``. The
-same set is walked again until no such way is left. The flush is acknowledged
-when the walk is done, every slot is free and the memory side has reported
-``writeback_idle`` with no writeback event for 4 cycles in a row. The memory
-side shows a new writeback on ``writeback_idle`` only one or two cycles after
-the event, and the four quiet cycles cover that.
+slot, like a sector miss without a new sector. It writes the way invalid, with
+good parity unless a tag injection is pending, sets the way's line count to 0
+and leaves PLRU as it is. A way whose tag failed parity gets ``invalidate
+discard``. The same set is walked again until no such way is left. The flush
+is acknowledged when the walk is done, every slot is free and the memory side
+has reported ``writeback_idle`` with no writeback event for 4 cycles in a row.
+The memory side shows a new writeback on ``writeback_idle`` only one or two
+cycles after the event, and the four quiet cycles cover that.
 
 Tag pipeline
 ------------
@@ -391,8 +393,13 @@ operation                                  ``rd_`` beats, cycles after ``cmd_``
 read hit                                   3 and 4
 write hit (acknowledgement)                4
 write miss (acknowledgement)               6
-fill (after its second beat on ``fill_``)  5 and 6
+fill (after its second beat on ``fill_``)  6 and 7
 =========================================  ==========================================
+
+The write rows hold when the second data beat reached ``wr_`` at least one
+cycle before the command, as it always does from the top. A beat that arrives
+in the command's own cycle makes the write wait in the retry queue, and its
+acknowledgement then leaves 4 cycles later than the table gives.
 
 Replace
 ~~~~~~~
@@ -667,21 +674,32 @@ another way and is applied there, so later reads return its data. The line
 under the failed way is dropped. A flush walk that meets a failed way is not
 reported, and the flush acknowledgement has ``rsp_error`` low.
 
-A back-pointer whose parity fails is cleared by the next pass over its set that
-proceeds, and its line is dropped without a writeback and without a note. The
-response of a command that found a failed byte anywhere in its set has
-``rd_error`` set. A command that waits keeps the error in its retry entry. An
-``invalidate`` or ``config`` command has no response, so an error it finds
-clears the line without a report. The dropped line's count stays one too high
-until its sector is replaced, which only skews victim choice. A read whose own
-line was dropped this way misses, fetches the line from memory and installs it
-again, so it returns the memory's copy with ``rsp_error`` set.
+A back-pointer whose parity fails is cleared by the next read, write or
+invalidation of its set that proceeds, and its line is dropped without a
+writeback and without a note. The response of a command that found a failed
+byte anywhere in its set has ``rd_error`` set. A command that waits keeps the
+error in its retry entry. An ``invalidate`` command has no response, so an
+error that it finds clears the byte without a report. A read whose own line was
+dropped this way misses, fetches the line from memory and installs it again,
+so it returns the memory's copy with ``rsp_error`` set. Its ``installed`` note
+counts the line a second time, and a count that dropped lines left too high
+stays so until its sector is evicted, which only skews victim choice. A count
+never exceeds four, because T1 and T2 hold it as a 4-bit thermometer code.
 
 A request that met an error still completes. A read returns two beats whose
 data may be stale. Parity injection, from the configuration register, lets the
 testbench reach all of this from the ports. A tag injection inverts the parity
 of the next tag write. A back-pointer injection inverts the parity of every
 byte of the next back-pointer write in each bank, the cleared bytes included.
+
+A pass that proceeds writes the back-pointer when it allocates a line, when it
+is a write hit (also on a line that is already dirty), when it invalidates the
+line that it finds, and when its set holds a failed byte. The write stores a
+new byte only in the way that the pass allocates, writes or invalidates, and
+clears every failed byte of the set, so a read hit only clears failed bytes. A
+read hit in a set without a failed byte, an invalidation that finds no line, a
+pass that waits, the installation of a fill and a ``config`` command write
+none.
 
 Reset and initialization
 ------------------------

@@ -658,7 +658,7 @@ module llc_bank_control (
 
     always @* begin
         for (w = 0; w < 8; w = w + 1) begin
-            pointer_data[8*w +: 8] = pointer_target[w] ? pointer_new : pointer_clear;
+            pointer_data[8*w +: 8] = (pointer_target[w] & pointer_target_live) ? pointer_new : pointer_clear;
             pointer_mask[8*w +: 8] = {8{pointer_ways[w]}};
         end
     end
@@ -678,7 +678,7 @@ module llc_bank_control (
         end else begin
             if (config_go && b1_line[7:0] != 8'd0)
                 way_mask <= b1_line[7:0];
-            if (config_go)
+            if (config_go && b1_line[9])
                 inject_parity <= b1_line[8];
             else if (pointer_write)
                 inject_parity <= 1'b0;

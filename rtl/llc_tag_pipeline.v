@@ -718,7 +718,7 @@ module llc_tag_pipeline (
 
     assign own_op = (t2_op == OP_WRITE) ? (hit ? COMMAND_WRITE : COMMAND_REPLACE_WRITE) : (hit ? COMMAND_READ : COMMAND_REPLACE_READ);
     assign other_op = config_commit ? COMMAND_CONFIG : evict_poison ? COMMAND_INVALIDATE_DISCARD : COMMAND_INVALIDATE;
-    assign config_line = {33'd0, (t2_config_kind == CONFIG_PARITY) & t2_config_value[1], (t2_config_kind == CONFIG_DATA_MASK) ? t2_config_value : data_mask};
+    assign config_line = {32'd0, t2_config_kind == CONFIG_PARITY, (t2_config_kind == CONFIG_PARITY) & t2_config_value[1], (t2_config_kind == CONFIG_DATA_MASK) ? t2_config_value : data_mask};
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : command_register

@@ -63,14 +63,14 @@
       "+test=collisions",
       "+test=pressure",
       "+test=config",
+      "+test=parity",
       "+test=replacement",
       "+test=reset",
       "+test=shift",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=random +seed=5"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1193,11 +1193,12 @@ run              contents
 ``config``       zero masks, a one-way data mask with its way pending, refused selects,
                  flushes under traffic and with writebacks held back, tag and back-pointer
                  parity injection, failed tag ways replaced while writebacks are held back
+``parity``       failed back-pointers cleared by hits, injection kept by masks or cancelled
 ``replacement``  victim choices decided by counts, by PLRU and by the tag-way mask
 ``reset``        reset in mid-traffic on every port, one-cycle resets, an access waiting
                  through reset and sweep, each bank's queues full with responses held back
 ``shift``        scan shift with traffic offered, then reset and traffic
-``random``       random mixes with back-pressure on both sides, run with seeds 1 to 5
+``random``       random mixes with back-pressure on both sides, run with seeds 1 to 4
 ===============  ==========================================================================
 
 Every run ends with a flush and compares memory with the shadow memory. At

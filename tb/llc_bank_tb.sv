@@ -423,14 +423,16 @@ module llc_bank_tb;
     enqueue(command, 0, 0, gap);
   endfunction
 
-  function automatic void configure(bit [7:0] mask, bit inject = 0);
+  // A data-way mask, or with injection set a parity injection configuration. Only the latter has line[9] high and
+  // loads line[8] as the pending injection, so a mask write leaves a pending injection as it is.
+  function automatic void configure(bit [7:0] mask, bit injection = 0, bit inject = 0);
     command_t command;
 
     command.op = COMMAND_CONFIG;
     command.set = 0;
     command.owner = 0;
     command.id = 0;
-    command.line = {33'd0, inject, mask};
+    command.line = {32'd0, injection, inject, mask};
     command.error = 0;
     command.expect_dirty = -1;
     enqueue(command, 0, 0, 0);

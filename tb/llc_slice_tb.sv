@@ -168,6 +168,10 @@ module llc_slice_tb;
   longint unsigned measure_first = 0;
   longint unsigned measure_last = 0;
 
+  // Data and error bit of the last read of each id, for tests that judge a response themselves
+  line_data_t returned_data [256];
+  bit returned_error [256];
+
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
@@ -313,6 +317,10 @@ module llc_slice_tb;
 
   function automatic void take_response_beat();
     reference.respond(rsp_kind, rsp_id, rsp_data, rsp_last, rsp_error, cycle);
+    if (rsp_kind == KIND_READ_DATA) begin
+      returned_data[rsp_id][rsp_last * 256 +: 256] = rsp_data;
+      returned_error[rsp_id] = rsp_error | (rsp_last & returned_error[rsp_id]);
+    end
     if (measured[rsp_id] && rsp_kind == KIND_READ_DATA) begin
       if (measured_beats == 0)
         measure_first = cycle;
@@ -1125,6 +1133,114 @@ module llc_slice_tb;
     wait_idle();
   endtask
 
+  // Back-pointer parity against the pass that clears a failed byte, and against mask writes
+  // Each case starts from reset with an empty cache. Sectors 1000 and 2000 share tag set 25 (hex), so their lines in
+  // one bank share data set 25. The failed byte takes every way of every bank. An even failed way shares its data
+  // pair with the written line, and an odd one sits in another pair.
+  task automatic run_parity();
+    set_memory(20, 40);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int failed = 0; failed < 8; failed++)
+        cleared_byte(bank, failed % 2 == 0 ? failed + 1 : (failed + 2) % 8, failed);
+      injection_under_masks(bank);
+    end
+    cancelled_injection();
+  endtask
+
+  // One read on its own, judged against the data and error bit that the interface gives
+  // A read with an error may return stale data, so judge_data is then left low.
+  task automatic read_alone(string step, line_address_t line, bit error, line_data_t data, bit judge_data = 1);
+    int beat;
+
+    read(line, ERROR_ALLOWED);
+    wait_idle();
+    if (returned_error[last_id] != error)
+      fail($sformatf("%s: read of %s has rsp_error %0d, expected %0d", step, line_name(line), returned_error[last_id],
+                     error));
+    if (judge_data && returned_data[last_id] != data) begin
+      beat = returned_data[last_id][255:0] == data[255:0] ? 1 : 0;
+      fail($sformatf("%s: read of %s returned %h in beat %0d, expected %h", step, line_name(line),
+                     returned_data[last_id][beat * 256 +: 256], beat, data[beat * 256 +: 256]));
+    end
+  endtask
+
+  // A read hit clears the failed back-pointer of another line in its data set, and that line is dropped
+  // One-way data masks place the written line of sector 1000 and the line of sector 2000 that fails. The hit then
+  // finds the failed byte in the only way that it may allocate. Sector 2000 comes in through another bank, so that
+  // its line in the bank under test stays absent.
+  task automatic cleared_byte(int bank, int written_way, int failed_way);
+    line_address_t written = make_line(32'h1000, 8'h25, bank);
+    line_address_t dropped = make_line(32'h2000, 8'h25, bank);
+    line_data_t data = random_line();
+    string where = $sformatf("bank %0d, written way %0d, failed way %0d", bank, written_way, failed_way);
+    longint unsigned misses_before;
+
+    apply_reset(1);
+    wait_port_open();
+    configure_and_wait(SELECT_DATA_MASK, 8'h01 << written_way);
+    write(written, data);
+    wait_idle();
+    configure_and_wait(SELECT_DATA_MASK, 8'h01 << failed_way);
+    write(make_line(32'h2000, 8'h25, (bank + 3) % 4), random_line());
+    wait_idle();
+
+    // The line miss of sector 2000 stores its back-pointer with bad parity
+    configure_and_wait(SELECT_PARITY, 8'h02);
+    read_alone({where, ", line miss with injection"}, dropped, 0, memory.line_value(dropped));
+
+    // The hit finds the failed byte
+    read_alone({where, ", hit beside the failed byte"}, written, 1, 0, 0);
+
+    // The cleared byte holds no line, so the hit returns the written data and the dropped line is fetched again
+    read_alone({where, ", hit after the clearing pass"}, written, 0, data);
+    misses_before = miss_requests;
+    read_alone({where, ", dropped line read again"}, dropped, 0, memory.line_value(dropped));
+    expect_misses(misses_before, 1, {where, ", dropped line read again"});
+  endtask
+
+  // A pending back-pointer injection is left as it is by mask writes
+  task automatic injection_under_masks(int bank);
+    line_address_t line = make_line(32'h1000, 8'h25, bank);
+    string where = $sformatf("mask writes after an injection, bank %0d", bank);
+    longint unsigned misses_before;
+
+    apply_reset(1);
+    wait_port_open();
+    write(make_line(32'h1000, 8'h25, (bank + 3) % 4), random_line());
+    wait_idle();
+    configure_and_wait(SELECT_PARITY, 8'h02);
+    configure_and_wait(SELECT_TAG_MASK, 8'hff);
+    configure_and_wait(SELECT_DATA_MASK, 8'hff);
+
+    // The line miss is the bank's next back-pointer write, so its own byte fails
+    read_alone({where, ", line miss"}, line, 0, memory.line_value(line));
+    misses_before = miss_requests;
+    read_alone({where, ", read again"}, line, 1, memory.line_value(line));
+    expect_misses(misses_before, 1, {where, ", read again"});
+  endtask
+
+  // A parity injection request with both bits low cancels both pending injections
+  // Sector 1000 then takes a tag write and a back-pointer write in every bank, all with good parity, so each line
+  // read again hits with rsp_error low.
+  task automatic cancelled_injection();
+    line_address_t lines [4];
+    longint unsigned misses_before;
+
+    apply_reset(1);
+    wait_port_open();
+    configure_and_wait(SELECT_PARITY, 8'h03);
+    configure_and_wait(SELECT_PARITY, 8'h00);
+    foreach (lines[bank]) begin
+      lines[bank] = make_line(32'h1000, 8'h25, bank);
+      read_alone("cancelled injection, first read", lines[bank], 0, memory.line_value(lines[bank]));
+    end
+
+    misses_before = miss_requests;
+    foreach (lines[bank])
+      read_alone("cancelled injection, read again", lines[bank], 0, memory.line_value(lines[bank]));
+    expect_misses(misses_before, 0, "cancelled injection, read again");
+  endtask
+
   // Reset in mid-traffic, and a reset of one cycle
   task automatic run_reset();
     longint unsigned start;
@@ -1496,6 +1612,7 @@ module llc_slice_tb;
       "collisions": run_collisions();
       "pressure": run_pressure();
       "config": run_config();
+      "parity": run_parity();
       "reset": run_reset();
       "shift": run_shift();
       "random": run_random();

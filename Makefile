@@ -100,11 +100,16 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 BANK_REPAIRED = build/llc_bank/results/asap7/llc_bank/repair
 REPAIR = RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=6_0_repair CORNERS='slow typical fast' REPAIR_VT=LVT \
 	REPAIR_SETUP_MARGIN=10
+# Its full route takes 40 rounds. On run 80 the bank's 20 rounds ended at 16 markers in one spot of 84% cell
+# density above the data macros, where the routes of earlier runs had ended clean. Run 82 with the router's
+# default of 64 reached one marker after 36 rounds and kept it, and its rounds after the 41st took ten minutes
+# each. The last markers are routed again by net (flow/route_markers.tcl).
+BANK_REPAIR_ROUTE = DETAILED_ROUTE_END_ITERATION=40
 llc_bank-repair: $(BANK_REPAIRED)/6_final.gds
 $(BANK_REPAIRED)/repair.md5: FORCE
-	$(call stamp,flow/route_repair.tcl constraints/llc_bank_func.sdc constraints/llc_bank_ports.sdc)
+	$(call stamp,flow/route_repair.tcl flow/route_markers.tcl constraints/llc_bank_func.sdc constraints/llc_bank_ports.sdc,$(BANK_REPAIR_ROUTE))
 $(BANK_REPAIRED)/6_final.odb: $(BANK_RESULTS)/6_final.odb $(BANK_REPAIRED)/repair.md5
-	$(BANK_BACKEND) FLOW_VARIANT=repair run $(REPAIR) REPAIR_HOLD_MARGIN=20 REPAIR_DATABASE=$(BANK_RESULTS)/6_final.odb \
+	$(BANK_BACKEND) FLOW_VARIANT=repair run $(REPAIR) $(BANK_REPAIR_ROUTE) REPAIR_HOLD_MARGIN=20 REPAIR_DATABASE=$(BANK_RESULTS)/6_final.odb \
 		REPAIR_SPEF=$(BANK_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_bank_func.sdc REPAIR_OUTPUT=$(BANK_REPAIRED)
 $(BANK_REPAIRED)/6_final.gds: $(BANK_REPAIRED)/6_final.odb
 	$(BANK_BACKEND) FLOW_VARIANT=repair do-gds
@@ -211,7 +216,7 @@ SLICE_REPAIR_MARGINS = REPAIR_SETUP_MARGIN=25 REPAIR_HOLD_MARGIN=10
 SLICE_HOLD_TARGET = HOLD_TARGET=8
 llc_slice-repair: $(SLICE_REPAIRED)/6_final.gds
 $(SLICE_REPAIRED)/repair.md5: FORCE
-	$(call stamp,flow/route_repair.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_REPAIR_MARGINS))
+	$(call stamp,flow/route_repair.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_REPAIR_MARGINS))
 $(SLICE_REPAIRED)/route/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIRED)/repair.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run $(REPAIR) $(SLICE_REPAIR_MARGINS) REPAIR_DATABASE=$(SLICE_RESULTS)/6_final.odb \
 		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)/route

@@ -34,7 +34,7 @@ check_eco = ECO_START=$(1)/start.odb ECO_FINAL=$(1)/6_final.odb openroad -no_ini
 eco-bank-layout: $(ECO_BANK)/6_final.gds $(ECO_BANK)/abstract/llc_bank.lef
 
 $(ECO_BANK)/round1.md5: FORCE
-	$(call stamp,eco/llc_bank_round1.tcl flow/route_repair.tcl constraints/llc_bank_func_905.sdc constraints/llc_bank_ports.sdc, \
+	$(call stamp,eco/llc_bank_round1.tcl flow/route_repair.tcl flow/route_markers.tcl constraints/llc_bank_func_905.sdc constraints/llc_bank_ports.sdc, \
 		ECO_VT $(ECO_VT) ECO_CORNERS $(ECO_CORNERS) DONT_USE $(DONT_USE))
 $(ECO_BANK)/6_final.odb: $(ECO_BANK)/start.odb $(ECO_BANK)/round1.md5
 	$(BANK_ECO) run RUN_SCRIPT=eco/llc_bank_round1.tcl RUN_LOG_NAME_STEM=round1 CORNERS='$(ECO_CORNERS)' \
@@ -65,7 +65,7 @@ eco-bank: eco-bank-layout
 eco-slice-layout: $(ECO_SLICE)/6_final.gds
 
 $(ECO_SLICE)/round1.md5: FORCE
-	$(call stamp,eco/llc_slice_round1.tcl flow/route_repair.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc, \
+	$(call stamp,eco/llc_slice_round1.tcl flow/route_repair.tcl flow/route_markers.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc, \
 		ECO_VT $(ECO_VT) ECO_CORNERS $(ECO_CORNERS) DONT_USE $(DONT_USE))
 $(ECO_SLICE)/round1/6_final.odb: $(ECO_SLICE)/start.odb $(ECO_SLICE)/round1.md5 $(ECO_BANK)/abstract/llc_bank.lef
 	$(SLICE_ECO) run RUN_SCRIPT=eco/llc_slice_round1.tcl RUN_LOG_NAME_STEM=round1 CORNERS='$(ECO_CORNERS)' \

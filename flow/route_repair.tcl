@@ -232,32 +232,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Detailed route
-# The router can stop with DRT-1231, a pin without access point, on a net that the repair did not touch.
-# The error names the pin only in the log, so the route's output is kept, and that net's wire is destroyed
-# too before the route runs again. Note that the next route then counts the stopped route's last markers
-# to the end, without any left in the layout, and so runs all its rounds.
-proc route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-}
-for {set attempt 1} {[catch {tee -variable route_log route} message]} {incr attempt} {
-  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] eq "NULL"} {
-    error "$pin_name has no access point, and its net [$net getName] has no wire left"
-  }
-  puts "Repair: route again without the wire of [$net getName], at $pin_name"
-  odb::dbWire_destroy [$net getWire]
-}
+# Detailed route, then its markers
+# A marker that the route leaves names the signal nets whose wires are destroyed and routed again. The
+# router can also stop with DRT-1231 on a net that the repair did not touch, and then that net's wire is
+# destroyed too before the route runs again (flow/route_markers.tcl).
+source $::env(FLOW_DIR)/route_markers.tcl
+route_until_clean $::env(REPORTS_DIR)/repair_route_drc.rpt "Repair"
 
 # Fill and supplies
 # The placer fills a gap with cells of its neighbours' Vt, so every flavour's fill is offered.
@@ -295,6 +275,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 swap_vt 5
 global_route -end_incremental
+
+# Swaps to another outline taken back
+# The resizer's Vt swap can also take a wider cell of the same function, as BUFx5 to BUFx6f on run 80, which
+# then overlapped its neighbour on the routed database. Such a swap is undone before the final timing.
+set reverted 0
+foreach inst [$block getInsts] {
+  set original [dict get $routed [$inst getName]]
+  if {[footprint $original] ne [footprint [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $original]
+    incr reverted
+  }
+}
+puts "Repair: $reverted swaps to another outline taken back"
 report_corners "final"
 report_checks -path_delay max -format end -group_path_count 10 -digits 1
 report_checks -path_delay min -format end -group_path_count 10 -digits 1

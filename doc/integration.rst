@@ -10,6 +10,10 @@ and what the two neighbours must provide. The ports and their protocol are
 given in the interface of the LLC slice, and the design behind them in the
 plan.
 
+The figures of runs in these notes are of the layouts before the bank's
+back-pointer mends. Both levels are being laid out again from the mended RTL,
+whose views replace them, and the ports and their protocol do not change.
+
 The outline has been fixed since RTL freeze. The 905 MHz revision keeps the
 pins and outline of the 870 MHz one, so everything below that concerns the
 floorplan holds for both.

@@ -150,6 +150,16 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 clock hook, trial
 79   llc_slice  905 MHz round 1        -34.4      -34.4        +15.0     n/a              n/a    n/a          eco_rounds.rst
                 without hook, trial
+80   llc_bank   mended RTL, repair,   +6.3       0            +9.6      n/a              16     n/a          parity_mends.rst
+                20 route rounds
+81   llc_bank   80's markers routed   n/a        n/a          n/a       n/a              59     n/a          parity_mends.rst
+                again, trial
+82   llc_bank   repair, 64 rounds,    n/a        n/a          n/a       n/a              1      n/a          parity_mends.rst
+                stopped at round 42
+83   llc_bank   repair, 40 rounds,    n/a        n/a          n/a       n/a              n/a    n/a          parity_mends.rst
+                markers by net
+84   llc_slice  placed; tree and GR   -83.7      -1,046.8     +10.0     n/a              n/a    n/a          parity_mends.rst
+                trial on 80's views
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -215,3 +225,12 @@ the revision's full sign-off of run 76 with the record written. Runs 78 and 79
 are trials of the first round with and without a hook of the revision's own
 before the global route, stopped after their incremental global route, and
 their slack is the round's own timing on global routes after its repairs.
+
+Runs 80 onwards are of the RTL with the back-pointer mends. Run 80's slack is
+the repair's own timing of its extraction after its last swaps, and its 16
+markers are those of its route after the repair. Run 81 was stopped after
+five rounds, and run 82 in its 43rd. Run 83 had not ended when this table was
+written. Run 84's slack is the global route's repair on run 80's views, at SS
+for setup (with its total over the endpoints that still miss) and FF for
+hold, and its tree and routes run again on the views of the bank that is
+signed off.

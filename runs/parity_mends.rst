@@ -1,0 +1,161 @@
+Back-pointer mends and the layouts again
+========================================
+
+Two faults of the bank's back-pointer parity were found at the slice's ports
+with legal input, and both were in ``llc_bank_control.v``. Commit ``c3a407b``
+mends them, and ``afd8ea5`` adds the bench run ``parity`` that drives them.
+This record covers the mends, the bench evidence, and the layouts of both
+levels built again from the mended RTL (runs 80 onwards). The build folder of
+runs 64 to 79 was lost with its machine, so every database was built from an
+empty folder.
+
+Faults and mends
+----------------
+
+The back-pointer write after B1 formed every byte that it wrote from the new
+fields wherever ``pointer_target`` was set, whether or not the pass had a
+target. A read hit writes the row only to clear failed bytes, but its target
+is still the data-way victim, which is the failed byte itself because a failed
+byte counts as invalid. So the clearing write stored the reader's owner in the
+failed byte, two ways matched that owner, and the next read of the line
+returned data from both ways with ``rsp_error`` low. A byte now takes the new
+fields only where ``pointer_target_live`` is also set, that is on a write hit,
+an invalidation hit or an allocation.
+
+A data-way mask write sent every bank a ``config`` command with ``line[8]``
+low, and the bank loaded its pending injection from ``line[8]`` on every
+``config`` command, so the mask write cancelled a pending back-pointer
+injection. The tag pipeline now sets ``line[9]`` on a ``config`` command that
+comes from a parity injection request, and the bank loads ``inject_parity``
+only then. A parity injection request with ``data[1]`` low still cancels a
+pending injection.
+
+Bench
+-----
+
+The slice bench's new run ``parity`` drives both faults through the slice's
+ports (``tests/cases/cleared_back_pointer.txt`` and
+``tests/cases/injection_under_masks.txt``). The first places a written line
+and a failed back-pointer in one way each, over every failed way of every
+bank, so that both share a data pair for an even failed way and lie in
+different pairs for an odd one. The second sends both mask writes after a
+pending back-pointer injection in each bank. A third case sends a parity
+injection request of 0 after one of 3 and expects every later line and tag
+write to have good parity. The run replaces random seed 5 in both levels'
+bench lists, because sign-off takes at most twelve runs. Coverage with seed 5
+and without it was the same at the slice (1,256 of 1,258 lines, 652 of 654
+branches).
+
+On the RTL before the mends (``3b0dbf7`` with the new bench) the run fails::
+
+   BENCH FAIL cycle 708: bank 0, written way 1, failed way 0, hit after the clearing pass: read of line 00000400094 (tag 00001000, tag set 37, bank 0) returned 21020f59...0f03 in beat 1, expected ce87c52d...ce5e
+   BENCH FAIL cycle 4718: mask writes after an injection, bank 0, read again: read of line 00000400094 (tag 00001000, tag set 37, bank 0) has rsp_error 0, expected 1
+   BENCH FAIL cycle 4718: mask writes after an injection, bank 0, read again: 0 miss requests, expected 1
+
+It stops at the bench's limit of 20 failures within bank 0, so banks 1 to 3
+were not reached there. With only the first mend, only the mask write cases
+fail, in all four banks, and with only the second, only the clearing cases.
+The cancel case fails on an RTL copy whose back-pointer injection is only ever
+set (``rsp_error 1, expected 0`` in every bank) and on one whose tag injection
+is only ever set. On the mended RTL all twelve runs pass, and sign-off's
+``--only design,bench,coverage,mutants`` reads:
+
+=========  ==========  ==========  ==============  ==============
+level      lines       branches    mutants, all    mutants, control
+=========  ==========  ==========  ==============  ==============
+llc_slice  99.84%      99.69%      28 of 30        17 of 20
+llc_bank   100%        100%        28 of 30        18 of 20
+=========  ==========  ==========  ==============  ==============
+
+The only mutant drawn in a changed line was the slice's mutant 29,
+``pointer_target[w] & pointer_target_live`` held at 1 in ``u_bank2``. A first
+form of the run that drove bank 1 alone missed it, so the run now covers
+every bank. Note that when two ways of one pair match, the data array returns
+one beat from each, and from two pairs the OR of both. Nothing in the bank
+flags two matching ways; the mend only keeps them from arising.
+
+Not tested: a back-pointer injection that lands on an older request still
+waiting in the bank when the configuration reaches it.
+
+Bank of the mended RTL (runs 80 to 83)
+--------------------------------------
+
+Run 80 is ``make llc_bank-repair`` on the mended RTL at 8 threads, with the
+scripts of ``afd8ea5``. Synthesis gives 14,309 um2 of cells and the placement
+15,238 um2 at 54%. The route before the repair ended its 20 rounds at 13
+markers, and the repair after the route read::
+
+   Repair before, slow: setup -121.7 ps (total -6920.9 ps), hold -34.4 ps (total -255.7 ps)
+   Repair after hold repair, fast: setup 147.1 ps (total 0.0 ps), hold 9.7 ps (total 0.0 ps)
+   Repair: 919 cells added, 4 of 34360 cells moved, 1673 nets to route again
+   Repair routed, slow: setup -63.7 ps (total -1344.0 ps), hold 42.5 ps (total 0.0 ps)
+   Repair final, slow: setup 6.3 ps (total 0.0 ps), hold 42.5 ps (total 0.0 ps)
+   Repair final, fast: setup 135.6 ps (total 0.0 ps), hold 9.6 ps (total 0.0 ps)
+
+Its full route ended its 20 rounds at 16 markers (11,254, 3,863, ..., 138,
+29, 20 and 16), and the flow wrote the database with them. Every marker of
+both routes lies in one spot at x = 201 to 218 um and y = 91 to 96 um, in the
+band of standard cells above the data macros of ``pair[2]``, mostly spacing
+and shorts between signal wires on M3 and the via stacks of the supply rails::
+
+   srcs: net:u_write_queue.beat_data\[232\] net:VSS
+   bbox = (206.6250, 93.9430) - (206.6400, 93.9770) on Layer M3
+   srcs: inst:u_write_queue.slot\[0\].low\[206\]$_DFF_P_ net:u_write_queue.slot\[0\].low_clk_copy_8
+   bbox = (206.9410, 93.7620) - (206.9510, 93.7800) on Layer M2
+
+A count of the cells by window shows why. The band from x = 195 to 225 um
+above the macros holds 2,562 cells at 84% of its area, against 73% in the
+window to its west and 21% to its east. Of its cells 1,620 are ``BUFx2``,
+1,397 of them hold buffers and 199 input buffers, and 253 of the bank's
+``fill_data`` pins enter on the top edge there. The layouts of the RTL before the mends routed the same band
+clean in 20 rounds, so the spot is marginal rather than new.
+
+Run 81 is a trial on a copy of run 80's repaired database in a session of its
+own. It destroyed the wires of the 21 signal nets that the markers name and
+routed again, as the hold round does. That gave 271, 137, 64, 59 and 59
+markers, and the trial was stopped. Run 82 is the repair again with the
+router's default of 64 rounds. The route went from 16 markers after round 20
+to 1 after round 35 and kept that one marker through round 42, where a round
+took about ten minutes, and the run was stopped::
+
+   round   0    5    10   15   20   25   30   35   40   42
+   markers 11254 789 187  115  16   13   5    1    1    1
+
+The bank's repair now takes 40 rounds, and any marker left is routed again by
+net with the hold round's loop, which stops the stage instead of writing a
+database with markers. A route that ends clean is the same as before.
+
+Sign-off's partial run on run 80 (``signoff run signoff/llc_bank.toml -j 4
+--out build/signoff/llc_bank_run80``) failed placement besides routing::
+
+   fail legal: check_placement: overlap (2): place7622 (BUFx6f_ASAP7_75t_L) overlaps _22742_ (AO222x2_ASAP7_75t_R), place8108 (BUFx3_ASAP7_75t_R) overlaps FILLER_268_3283 (DECAPx4_ASAP7_75t_L)
+
+The resizer's Vt swap after the route had changed ``place7622`` from
+``BUFx5`` to the wider ``BUFx6f``, and ``place8108`` from ``BUFx2`` to
+``BUFx3``, on a routed database that is not legalized again. The repair now
+takes back every swap that changes a cell's outline before its final timing.
+The layouts of the RTL before the mends were not checked for this; their
+sign-off's placement check passed.
+
+Run 83 is the repair with both changes (``b26324a``). It was started again
+after the outline fix and had not ended when this record was written.
+
+Slice of the mended RTL (run 84)
+--------------------------------
+
+The slice's synthesis, floorplan and placement ran on run 80's abstract. The
+bank's LEF blocks its whole outline on M1 to M6 and the Vt layers, so it is
+the same for any layout of the bank, and these stages stand. A trial of the
+tree and the global route on run 80's timing views read, after the tree's
+repair, setup -42.4 ps on 23 endpoints (worst at a clock gate copy of
+``u_memory.u_wb_gate``), and after the global route's repair -83.7 ps on 28
+endpoints, worst at ``u_bank3/scan_in[0]``, with 839 hold buffers added. The
+trial's detailed route was stopped so that run 83 had the cores. The tree and
+everything after it run again on the views of the bank that is signed off.
+
+What was not run
+----------------
+
+The bank's and the slice's full sign-off, both 905 MHz rounds, flat timing,
+scan shift, four-state reset, the slew at the banks' pins and the hand-off
+views have not run on the mended RTL.

@@ -8,9 +8,44 @@
 set gate_group_size $::env(CLOCK_GATE_GROUP_SIZE)
 set gate_master_name $::env(CLOCK_GATE_CELL)
 
+# Registers split at a gap
+# A group that one copy can drive is split again where its registers leave a gap wider than gap_limit along
+# x or y. On run 80 five copies of the bank's writeback buffer gates each drove registers on both sides of
+# a data macro of 16.7 um, and their clock pins read up to 118 ps of slew at TT over the wire across it.
+set ::gate_gap_limit [expr {10.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+
+proc gate_sink_gap_split {sinks} {
+  set best_gap 0
+  set best_split {}
+  foreach axis {1 2} {
+    set keyed {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend keyed [list $iterm $x $y]
+    }
+    set sorted [lsort -integer -index $axis $keyed]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best_split [list [lmap item [lrange $sorted 0 [expr {$i - 1}]] {lindex $item 0}] \
+          [lmap item [lrange $sorted $i end] {lindex $item 0}]]
+      }
+    }
+  }
+  if {$best_gap > $::gate_gap_limit} {
+    return $best_split
+  }
+  return {}
+}
+
 proc gate_sink_groups {sinks size} {
   if {[llength $sinks] <= $size} {
-    return [list $sinks]
+    set split [gate_sink_gap_split $sinks]
+    if {$split eq {}} {
+      return [list $sinks]
+    }
+    return [concat [gate_sink_groups [lindex $split 0] $size] [gate_sink_groups [lindex $split 1] $size]]
   }
   set xs {}
   set ys {}

@@ -77,8 +77,8 @@ flags two matching ways; the mend only keeps them from arising.
 Not tested: a back-pointer injection that lands on an older request still
 waiting in the bank when the configuration reaches it.
 
-Bank of the mended RTL (runs 80 to 83)
---------------------------------------
+Bank of the mended RTL (runs 80 to 85)
+---------------------------------------
 
 Run 80 is ``make llc_bank-repair`` on the mended RTL at 8 threads, with the
 scripts of ``afd8ea5``. Synthesis gives 14,309 um2 of cells and the placement
@@ -125,20 +125,51 @@ The bank's repair now takes 40 rounds, and any marker left is routed again by
 net with the hold round's loop, which stops the stage instead of writing a
 database with markers. A route that ends clean is the same as before.
 
-Sign-off's partial run on run 80 (``signoff run signoff/llc_bank.toml -j 4
---out build/signoff/llc_bank_run80``) failed placement besides routing::
+Sign-off's full run on run 80 (``signoff run signoff/llc_bank.toml -j 4
+--out build/signoff/llc_bank_run80``, with the markers still in) ends
+``SIGNOFF FAIL llc_bank: 21 passed; failed: placement, routing, drc, lvs,
+parasitics, clocks, electrical, record``. Equivalence, RTL, gate-level
+simulation, bench, coverage, mutants, drop and slack pass, with setup
++0.8 ps at SS (``fill_data[183]`` to ``u_fill_buffers.beat_data[183]``) and
+hold +9.6 ps at FF. Routing, LVS and DRC fail on the markers and on one
+overlap, and the other four have causes of their own::
 
    fail legal: check_placement: overlap (2): place7622 (BUFx6f_ASAP7_75t_L) overlaps _22742_ (AO222x2_ASAP7_75t_R), place8108 (BUFx3_ASAP7_75t_R) overlaps FILLER_268_3283 (DECAPx4_ASAP7_75t_L)
+   fail slew/func/TT: 117.66 ps (at most 60), u_writeback_buffers.buffer[0].low[153]$_DFF_P_/CLK; 61 of 5392 pins over
+   fail slew/func/SS: 23 pins over; worst u_fill_buffers.u_beat_gate.u_cell_copy_15/SE 0.3269 ns (at most 0.32)
+   fail wire_length_um: 3.9338e+05, recorded as 3.7647e+05 (within 7.53e+03)
 
-The resizer's Vt swap after the route had changed ``place7622`` from
-``BUFx5`` to the wider ``BUFx6f``, and ``place8108`` from ``BUFx2`` to
-``BUFx3``, on a routed database that is not legalized again. The repair now
-takes back every swap that changes a cell's outline before its final timing.
-The layouts of the RTL before the mends were not checked for this; their
-sign-off's placement check passed.
+The overlaps come from the resizer's Vt swap after the route, which changed
+``place7622`` from ``BUFx5`` to the wider ``BUFx6f`` and ``place8108`` from
+``BUFx2`` to ``BUFx3`` on a routed database that is not legalized again. Its
+partial parasitics (``net7622``) and the M1 short at 178.9, 43.6 um are the
+same cell. The repair now takes back every swap that changes a cell's outline
+before its final timing. The layouts of the RTL before the mends were not
+checked for this, and their sign-off's placement check passed.
 
-Run 83 is the repair with both changes (``b26324a``). It was started again
-after the outline fix and had not ended when this record was written.
+The 61 clock pins over 60 ps are the registers of five copies of the
+writeback buffers' clock gates. Each copy stands at x = 177.5 um, in the
+channel between the data macros of ``pair[2]``, and drives 16 registers from
+x = 153 to 181 um, on both sides of the 16.7 um wide ``pair[2].u_high``::
+
+   u_writeback_buffers.buffer\[0\].low_clk_copy_10 driver 177.498,36.72 sinks 16 x 153.738..181.062 y 30.51..42.66
+
+The gate split bisects a gate's registers by count, so a group of 16 can
+still straddle a macro. It now splits such a group again at its widest gap
+along x or y when that gap exceeds 10 um. On run 80's placed bank that gives
+264 copies instead of 240, and the widest copy spans 24.4 um of x with no gap
+over 10 um, against 27.3 um across the macro before.
+
+The 23 SE pins over 320 ps are clock gate copies on ``net8332``, whose
+``BUFx6f`` at 215.3, 84.9 um drives 65 loads across the dense band (x = 189
+to 229 um, y = 92 to 98 um). The repair judged its slew on global routes with
+a margin of 30%. This was not mended. The record figure moved by the new
+layout, and is written again with the sign-off of the rebuilt bank.
+
+Run 83 is the repair with the route and outline changes (``b26324a``). It was
+stopped in its route once the clock slew was traced, and run 85 builds the
+bank again from its tree with the gate split of this section. Run 85 had not
+ended when this record was written.
 
 Slice of the mended RTL (run 84)
 --------------------------------

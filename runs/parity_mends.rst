@@ -110,6 +110,14 @@ window to its west and 21% to its east. Of its cells 1,620 are ``BUFx2``,
 ``fill_data`` pins enter on the top edge there. The layouts of the RTL before the mends routed the same band
 clean in 20 rounds, so the spot is marginal rather than new.
 
+.. image:: llc_bank_run80_routed.png
+   :width: 640
+
+The picture is run 80's repaired bank (``flow/layout_picture.py`` on its
+DEF), with the eight data macros and the back-pointer macro below the band of
+standard cells. The markers lie in the band above ``pair[2].u_low``, the
+seventh column from the left.
+
 Run 81 is a trial on a copy of run 80's repaired database in a session of its
 own. It destroyed the wires of the 21 signal nets that the markers name and
 routed again, as the hold round does. That gave 271, 137, 64, 59 and 59

@@ -176,8 +176,17 @@ layout, and is written again with the sign-off of the rebuilt bank.
 
 Run 83 is the repair with the route and outline changes (``b26324a``). It was
 stopped in its route once the clock slew was traced, and run 85 builds the
-bank again from its tree with the gate split of this section. Run 85 had not
-ended when this record was written.
+bank again from its tree with the gate split of this section. Its tree made
+264 gate copies, and its route before the repair ended clean after nine
+rounds (8,652, 2,076, 1,805, 285, 191, 114, 80, 27 and 0 markers), where run
+80's ended its 20 rounds at 13. Its repair read::
+
+   Repair before, slow: setup -113.9 ps (total -8541.3 ps), hold -36.1 ps (total -131.3 ps)
+   Repair after hold repair, slow: setup -4.7 ps (total -4.7 ps), hold 25.1 ps (total 0.0 ps)
+   Repair after hold repair, fast: setup 137.2 ps (total 0.0 ps), hold 7.6 ps (total 0.0 ps)
+   Repair: 757 cells added, 4 of 34323 cells moved, 1435 nets to route again
+
+Run 85's repair was in its full route when this record was written.
 
 Slice of the mended RTL (run 84)
 --------------------------------

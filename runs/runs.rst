@@ -231,8 +231,9 @@ their slack is the round's own timing on global routes after its repairs.
 Runs 80 onwards are of the RTL with the back-pointer mends. Run 80's slack is
 the repair's own timing of its extraction after its last swaps, and its 16
 markers are those of its route after the repair. Run 81 was stopped after
-five rounds, run 82 in its 43rd, and run 83 in its route. Run 85 had not
-ended when this table was written. Run 84's slack is the global route's repair on run 80's views, at SS
+five rounds, run 82 in its 43rd, and run 83 in its route. Run 85's route
+before its repair ended clean, and its repair had not ended when this table
+was written. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

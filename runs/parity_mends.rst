@@ -186,7 +186,18 @@ rounds (8,652, 2,076, 1,805, 285, 191, 114, 80, 27 and 0 markers), where run
    Repair after hold repair, fast: setup 137.2 ps (total 0.0 ps), hold 7.6 ps (total 0.0 ps)
    Repair: 757 cells added, 4 of 34323 cells moved, 1435 nets to route again
 
-Run 85's repair was in its full route when this record was written.
+Its full route ended clean after twelve rounds (9,037, 2,236, 1,986, 327,
+119, 98, 60, 43, 5, 3, 3 and 0 markers), and the swaps after it left one
+endpoint short::
+
+   Repair routed, slow: setup -82.3 ps (total -2945.7 ps), hold 17.8 ps (total 0.0 ps)
+   Repair: 3 swaps to another outline taken back
+   Repair final, slow: setup -5.9 ps (total -5.9 ps), hold 17.8 ps (total 0.0 ps)
+   Repair final, fast: setup 127.5 ps (total 0.0 ps), hold 8.3 ps (total 0.0 ps)
+
+So the bank of run 85 misses setup at SS by 5.9 ps in the repair's own timing
+of its extraction, after three swaps that would have widened their cells were
+taken back. Its sign-off has not run, and the endpoint was not read.
 
 Slice of the mended RTL (run 84)
 --------------------------------

@@ -242,8 +242,9 @@ SLICE_REPAIRED = build/llc_slice/results/asap7/llc_slice/repair
 SLICE_REPAIR_MARGINS = REPAIR_SETUP_MARGIN=25 REPAIR_HOLD_MARGIN=10
 # The hold round's target leaves the 4 to 6 ps by which flat timing reads hold worse than a block alone.
 # On run 65 a target of 5 ps ended at +2.6 ps on the round's own extraction and at -0.5 ps in sign-off on
-# the same input path, so the target carries that 3 ps more.
-SLICE_HOLD_TARGET = HOLD_TARGET=8
+# the same input path, so the target carries that 3 ps more. The round first gives a balanced tree to each
+# clock gate enable net with a pin under 10 ps of setup, with twelve pins or buffers at most on a buffer.
+SLICE_HOLD_ROUND = HOLD_TARGET=8 ENABLE_TREE_MARGIN=10 ENABLE_TREE_FANOUT=12
 llc_slice-repair: $(SLICE_REPAIRED)/6_final.gds
 $(SLICE_REPAIRED)/repair.md5: FORCE
 	$(call stamp,flow/route_repair.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_REPAIR_MARGINS))
@@ -251,10 +252,11 @@ $(SLICE_REPAIRED)/route/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIR
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run $(REPAIR) $(SLICE_REPAIR_MARGINS) REPAIR_DATABASE=$(SLICE_RESULTS)/6_final.odb \
 		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)/route
 $(SLICE_REPAIRED)/hold.md5: FORCE
-	$(call stamp,flow/route_hold.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
+	$(call stamp,flow/route_hold.tcl flow/enable_tree.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc \
+		constraints/llc_slice_ports.sdc,$(SLICE_HOLD_ROUND))
 $(SLICE_REPAIRED)/hold/routed.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
-		CORNERS='slow typical fast' $(SLICE_HOLD_TARGET) HOLD_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
+		CORNERS='slow typical fast' $(SLICE_HOLD_ROUND) HOLD_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
 		HOLD_SPEF=$(SLICE_REPAIRED)/route/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc \
 		HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
 
@@ -265,7 +267,27 @@ $(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/hold/routed.odb $(SLICE_RE
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold_final.tcl RUN_LOG_NAME_STEM=6_0_hold_final \
 		CORNERS='slow typical fast' HOLD_SDC=constraints/llc_slice_func.sdc HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
 
-# Slew round by Vt swap on the hold round's extraction
+# Setup round on the hold round's extraction, as for the bank
+# On run 87 a fresh session on the repair's extraction read setup -47.5 ps at SS. Past the gate enables, the
+# late paths are long register paths across the top, repeated by RVT BUFx2 and BUFx3 cells. The round's
+# cell choices, tried on the extraction of the route before the repair, left none of those under 10 ps.
+SLICE_SETUP = SETUP_VT=LVT SETUP_MARGIN=10 SETUP_HOLD_FLOOR=8
+$(SLICE_REPAIRED)/setup.md5: FORCE
+	$(call stamp,flow/route_setup.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SETUP))
+$(SLICE_REPAIRED)/setup/routed.odb: $(SLICE_REPAIRED)/hold/6_final.odb $(SLICE_REPAIRED)/setup.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_setup.tcl RUN_LOG_NAME_STEM=6_0_setup \
+		CORNERS='slow typical fast' $(SLICE_SETUP) SETUP_DATABASE=$(SLICE_REPAIRED)/hold/6_final.odb \
+		SETUP_SPEF=$(SLICE_REPAIRED)/hold/6_final.spef SETUP_SDC=constraints/llc_slice_func.sdc \
+		SETUP_OUTPUT=$(SLICE_REPAIRED)/setup
+
+# Markers of the setup round's route, routed again in a session of their own
+$(SLICE_REPAIRED)/setup_final.md5: FORCE
+	$(call stamp,flow/route_setup_final.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc)
+$(SLICE_REPAIRED)/setup/6_final.odb: $(SLICE_REPAIRED)/setup/routed.odb $(SLICE_REPAIRED)/setup_final.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_setup_final.tcl RUN_LOG_NAME_STEM=6_0_setup_final \
+		CORNERS='slow typical fast' SETUP_SDC=constraints/llc_slice_func.sdc SETUP_OUTPUT=$(SLICE_REPAIRED)/setup
+
+# Slew round by Vt swap on the setup round's extraction
 # On run 62, two BUFx3 that drive a bank port pair over 59 fF of wire read 331.8 ps at SS on the
 # extraction after the repair, which the repair's global routes had put under the limit with its margin.
 # An LVT twin reads 267 ps on the same wire, and no wire changes. The same round swaps the cells of paths
@@ -274,10 +296,10 @@ $(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/hold/routed.odb $(SLICE_RE
 SLICE_SLEW = SLEW_LIMIT=320 SLEW_VT=LVT SLEW_SETUP_MARGIN=3 SLEW_HOLD_FLOOR=8
 $(SLICE_REPAIRED)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
-$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/hold/6_final.odb $(SLICE_REPAIRED)/slew.md5
+$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/setup/6_final.odb $(SLICE_REPAIRED)/slew.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=6_0_slew \
-		CORNERS='slow typical fast' $(SLICE_SLEW) SLEW_DATABASE=$(SLICE_REPAIRED)/hold/6_final.odb \
-		SLEW_SPEF=$(SLICE_REPAIRED)/hold/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc SLEW_OUTPUT=$(SLICE_REPAIRED)
+		CORNERS='slow typical fast' $(SLICE_SLEW) SLEW_DATABASE=$(SLICE_REPAIRED)/setup/6_final.odb \
+		SLEW_SPEF=$(SLICE_REPAIRED)/setup/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc SLEW_OUTPUT=$(SLICE_REPAIRED)
 $(SLICE_REPAIRED)/6_final.gds: $(SLICE_REPAIRED)/6_final.odb $(BANK_REPAIRED)/6_final.gds
 	$(SLICE_BACKEND) FLOW_VARIANT=repair do-gds
 

@@ -99,10 +99,11 @@ $(ECO_SLICE)/round1/6_final.odb: $(ECO_SLICE)/start.odb $(ECO_SLICE)/round1.md5 
 # The first round routes every net again and judges hold on global routes, which read the slice's hold
 # up to 32 ps better than its extraction.
 $(ECO_SLICE)/hold.md5: FORCE
-	$(call stamp,flow/route_hold.tcl flow/route_markers.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(SLICE_HOLD_TARGET))
+	$(call stamp,flow/route_hold.tcl flow/enable_tree.tcl flow/route_markers.tcl constraints/llc_slice_func_905.sdc \
+		constraints/llc_slice_ports.sdc,$(SLICE_HOLD_ROUND))
 $(ECO_SLICE)/hold/routed.odb: $(ECO_SLICE)/round1/6_final.odb $(ECO_SLICE)/hold.md5
 	$(SLICE_ECO) run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=hold CORNERS='$(ECO_CORNERS)' \
-		$(SLICE_HOLD_TARGET) HOLD_DATABASE=$(ECO_SLICE)/round1/6_final.odb HOLD_SPEF=$(ECO_SLICE)/round1/6_final.spef \
+		$(SLICE_HOLD_ROUND) HOLD_DATABASE=$(ECO_SLICE)/round1/6_final.odb HOLD_SPEF=$(ECO_SLICE)/round1/6_final.spef \
 		HOLD_SDC=constraints/llc_slice_func_905.sdc HOLD_OUTPUT=$(ECO_SLICE)/hold
 $(ECO_SLICE)/hold_final.md5: FORCE
 	$(call stamp,flow/route_hold_final.tcl flow/route_markers.tcl constraints/llc_slice_func_905.sdc)

@@ -1,4 +1,4 @@
-# Hold round on the extraction of a repaired, routed database: delay buffers ahead of the missing pins
+# Hold round on the extraction of a repaired, routed database: enable trees, then delay buffers ahead of the missing pins
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
@@ -48,6 +48,17 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# Enable trees of late clock gates
+# On run 87 the enables of 18 copies of u_memory.u_wb_gate missed setup by up to 47.5 ps at the end of a
+# serial chain of eight buffers, which the repair had strung from the gate's enable logic eastward across
+# its 42 copies. A balanced tree with twelve loads at most on a buffer reaches each copy through three
+# buffers. Its nets are timed without wire until the extraction at the end, so the hold buffers below see
+# them as fast as they can be.
+source $::env(FLOW_DIR)/enable_tree.tcl
+set rebuilt [enable_trees $::env(ENABLE_TREE_MARGIN) $::env(ENABLE_TREE_FANOUT) BUFx12f_ASAP7_75t_L]
+puts "Hold round: $rebuilt enable nets under a new tree"
+report_corners "after the enable trees"
 
 # Delay buffers on the extracted timing
 # Each pass puts a BUFx2 beside every pin whose hold slack at any corner is under the target, while its

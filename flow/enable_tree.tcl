@@ -94,8 +94,10 @@ proc enable_tree_build {pins fanout cell {location {}}} {
   return [enable_tree_buffer $pins $cell $location]
 }
 
-# Every enable net with a late clock gate pin is rebuilt once. The chain's buffers are removed first, which
-# leaves the first non-buffer driver on all of the net's other pins, and the tree then takes those pins.
+# Every enable net with a late clock gate pin is rebuilt once. Its other pins move onto the net of the first
+# non-buffer driver, the chain's buffers and nets are deleted, and the tree then takes those pins.
+# remove_buffers is not used, because merging the nets of a routed buffer stops the incremental global route
+# with GRT-0703 (no segment at the pin).
 proc enable_trees {margin fanout cell} {
   set roots [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
@@ -107,21 +109,32 @@ proc enable_trees {margin fanout cell} {
     dict set roots [get_full_name $driver] [get_full_name $pin]
   }
 
-  set block [ord::get_db_block]
   dict for {driver late} $roots {
-    lassign [enable_tree_parts [get_nets -of_objects [get_pins $driver]]] buffers leaves
+    set root [get_nets -of_objects [get_pins $driver]]
+    lassign [enable_tree_parts $root] buffers leaves
     set slack [get_property [get_pins $late] slack_max]
 
-    # remove_buffers with no instance that it finds strips every buffer in the design, so the count of
-    # cells is checked after it.
-    set cells [llength [$block getInsts]]
-    if {[llength $buffers]} {
-      remove_buffers {*}$buffers
-    }
-    if {[llength [$block getInsts]] != $cells - [llength $buffers]} {
-      error "Enable trees: removing [llength $buffers] buffers under $driver changed the cell count from $cells to [llength [$block getInsts]]"
+    # Pins onto the root net
+    foreach name $leaves {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      if {[get_full_name $net] ne [get_full_name $root]} {
+        disconnect_pin $net $pin
+        connect_pin $root $pin
+      }
     }
 
+    # Chain buffers and their nets
+    foreach name $buffers {
+      set output [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+      delete_instance [get_cells $name]
+      delete_net $output
+    }
+
+    set loads [llength [get_pins -of_objects $root -filter "direction == input"]]
+    if {$loads != [llength $leaves]} {
+      error "Enable trees: $driver drives $loads pins after its buffers were deleted, where [llength $leaves] were expected"
+    }
     enable_tree_build $leaves $fanout $cell [enable_tree_location $driver]
     puts [format "Enable trees: %s, %d buffers removed, %d pins under a new tree, %s from %.1f ps to %.1f ps without its wires" \
       $driver [llength $buffers] [llength $leaves] $late $slack [get_property [get_pins $late] slack_max]]

@@ -296,10 +296,32 @@ $(SLICE_REPAIRED)/setup/6_final.odb: $(SLICE_REPAIRED)/setup/routed.odb $(SLICE_
 SLICE_SLEW = SLEW_LIMIT=320 SLEW_VT=LVT SLEW_SETUP_MARGIN=3 SLEW_HOLD_FLOOR=8
 $(SLICE_REPAIRED)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
-$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/setup/6_final.odb $(SLICE_REPAIRED)/slew.md5
+$(SLICE_REPAIRED)/slew/6_final.odb: $(SLICE_REPAIRED)/setup/6_final.odb $(SLICE_REPAIRED)/slew.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=6_0_slew \
 		CORNERS='slow typical fast' $(SLICE_SLEW) SLEW_DATABASE=$(SLICE_REPAIRED)/setup/6_final.odb \
-		SLEW_SPEF=$(SLICE_REPAIRED)/setup/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc SLEW_OUTPUT=$(SLICE_REPAIRED)
+		SLEW_SPEF=$(SLICE_REPAIRED)/setup/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc \
+		SLEW_OUTPUT=$(SLICE_REPAIRED)/slew
+
+# Slew at input pins, which the slew round does not judge, by Vt swap of their drivers
+# On run 90 sign-off read 325.8 ps at SS at the input of place19752, 0 output pins being over the limit.
+$(SLICE_REPAIRED)/sink.md5: FORCE
+	$(call stamp,flow/llc_slice_sink_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
+$(SLICE_REPAIRED)/sink/6_final.odb: $(SLICE_REPAIRED)/slew/6_final.odb $(SLICE_REPAIRED)/sink.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/llc_slice_sink_slew.tcl RUN_LOG_NAME_STEM=6_0_sink \
+		CORNERS='slow typical fast' $(SLICE_SLEW) SINK_DATABASE=$(SLICE_REPAIRED)/slew/6_final.odb \
+		SINK_SPEF=$(SLICE_REPAIRED)/slew/6_final.spef SINK_SDC=constraints/llc_slice_func.sdc SINK_OUTPUT=$(SLICE_REPAIRED)/sink
+
+# Final database read back against the bank's current LEF
+# Sign-off compares the bank in the slice's database with the bank's LEF. Run 90's slice was placed on
+# run 80's LEF, whose blockage starts 0.031 um above the bank's outline where run 86's starts at 0.037 um.
+$(SLICE_REPAIRED)/readback.md5: FORCE
+	$(call stamp,flow/llc_slice_bank_lef.tcl)
+$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/sink/6_final.odb $(SLICE_REPAIRED)/readback.md5 $(ABSTRACT)/lef.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/llc_slice_bank_lef.tcl RUN_LOG_NAME_STEM=6_0_readback \
+		READBACK_DATABASE=$(SLICE_REPAIRED)/sink/6_final.odb READBACK_DEF=$(SLICE_REPAIRED)/sink/readback.def \
+		READBACK_OUTPUT=$(SLICE_REPAIRED)
+	cp $(SLICE_REPAIRED)/sink/6_final.def $(SLICE_REPAIRED)/sink/6_final.v $(SLICE_REPAIRED)/sink/6_final.sdc \
+		$(SLICE_REPAIRED)/sink/6_final.spef $(SLICE_REPAIRED)/
 $(SLICE_REPAIRED)/6_final.gds: $(SLICE_REPAIRED)/6_final.odb $(BANK_REPAIRED)/6_final.gds
 	$(SLICE_BACKEND) FLOW_VARIANT=repair do-gds
 

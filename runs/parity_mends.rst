@@ -331,8 +331,12 @@ Slice of the mended RTL (runs 84 and 87)
 ----------------------------------------
 
 The slice's synthesis, floorplan and placement ran on run 80's abstract. The
-bank's LEF blocks its whole outline on M1 to M6 and the Vt layers, so it is
-the same for any layout of the bank, and these stages stand. A trial of the
+bank's LEF blocks its outline on M1 to M6 and the Vt layers, with the same
+pins for any layout of the bank. Its blockage follows the bank's shapes at
+the bottom edge, though: run 80's starts 0.031 um above the outline and run
+86's 0.037 um, so the slice placed on run 80's LEF kept clear of everything
+that run 86's blocks, and these stages stand (section "Slice enable trees and
+setup round (run 90)" below). A trial of the
 tree and the global route on run 80's timing views read, after the tree's
 repair, setup -42.4 ps on 23 endpoints (worst at a clock gate copy of
 ``u_memory.u_wb_gate``), and after the global route's repair -83.7 ps on 28
@@ -392,8 +396,70 @@ markers). Its own timing then read::
 and the hold round's fresh session on its extraction read setup -47.5 ps at
 SS (total -521.7 ps) and hold -15.7 ps at FF, so here the repair's last
 figure was 8.6 ps worse than a fresh session, where on the bank it had been
-29 ps better. The hold round added 610 buffers in five passes. At the time of
-this record its route runs, and the slew round follows.
+29 ps better. The hold round added 610 buffers in five passes, and its
+route was stopped by the end of the session, after two restarts on DRT-1231.
+
+Slice enable trees and setup round (run 90)
+-------------------------------------------
+
+The 18 late enable pins all hang on one net, ``u_memory.u_wb_gate.enable``,
+which ``_60013_``, an AOI21 at x = 452 um, drives to the 42 copies of that
+gate and one other pin. Its input ``mem_wb_ready`` comes in near x = 506 um,
+and the copies spread from x = 402 to 589 um. The repair had buffered the net
+as a spine of eight repeaters with side buffers, so the copies at the east
+end saw about 212 ps from the AOI21's output, where their early clock pins
+leave about 180 ps.
+
+The hold round now first rebuilds each enable net with a clock gate pin
+under 10 ps of setup (``flow/enable_tree.tcl``). It walks back through the
+buffers to the first other driver, moves every pin that those buffers reach
+onto the driver's net, deletes the buffers and builds a tree of LVT
+``BUFx12f``. The pins are halved at the median of their box's longer side
+until a buffer drives twelve loads at most, and the top buffer stands at the
+driver. A trial on run 87's repair at ten loads a buffer, timed with
+placement parasitics before and after, cut the AOI21's output to the worst
+copy from 212 to 142 ps. The first version used ``remove_buffers``, which
+stopped the round with GRT-0703 (no segment at the pin position) under the
+open incremental global route, so the pins are now moved with
+``connect_pin`` and the buffers deleted by hand. A setup round as on the
+bank follows the hold round, and the slew round reads its extraction.
+
+Run 90 is ``make llc_slice-repair`` at ``bca43d6`` on run 87's repair. The
+hold round read, the second line without the new nets' wires::
+
+   Enable trees: _60013_/Y, 23 buffers removed, 43 pins under a new tree
+   Hold round before, slow: setup -47.5 ps (total -521.7 ps), hold -1.4 ps (total -2.5 ps)
+   Hold round after the enable trees, slow: setup -1.9 ps (total -1.9 ps), hold -1.4 ps (total -2.5 ps)
+   Hold round: 610 buffers added, 0 cells moved, 911 nets to route again
+
+Its route stopped three times on DRT-1231 at a flop's SE or D pin, each
+time beside the new cells, and each restart costs a full first round of
+about 15 minutes. The fourth stalled at 757 markers (484 of them shorts)
+after its twelve rounds, and the second session routed the 504 nets that
+they name again, clean. On its extraction the round's session and the setup
+round's fresh session then read::
+
+   Hold round routed, slow: setup -9.8 ps (total -77.6 ps), hold 34.9 ps (total 0.0 ps)
+   Hold round routed, fast: setup 183.1 ps (total 0.0 ps), hold 3.7 ps (total 0.0 ps)
+   Setup round before, slow: setup 0.6 ps (total 0.0 ps), hold 25.1 ps (total 0.0 ps)
+   Setup round before, fast: setup 193.9 ps (total 0.0 ps), hold 0.5 ps (total 0.0 ps)
+
+So the same session's figure was again worse than a fresh one, here by
+10.4 ps. Every endpoint under 10 ps was then an enable pin of a
+``u_wb_gate`` copy, between 0.6 and 5.9 ps. The setup round swapped seven
+cells to LVT and took the input buffer of ``mem_wb_ready`` from ``BUFx12f``
+to ``BUFx6f``, which left 3.8 ps at ``u_cell_copy_21/ENA``.
+
+A stale content stamp
+~~~~~~~~~~~~~~~~~~~~~
+
+The first ``make llc_slice-repair`` of this run rebuilt the slice's
+synthesis database and floorplan, because the content stamp of the bank's
+LEF still held run 80's LEF and run 86's differs. It was stopped in the
+placement. The two LEFs hold the same 2,939 pin and blockage shapes but for
+the blockage's bottom edge (0.031 against 0.037 um above the outline), so
+the slice's later stages were kept by giving their files newer dates in
+stage order. A build from an empty folder places the slice on run 86's LEF.
 
 What was not run
 ----------------

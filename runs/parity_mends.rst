@@ -402,7 +402,9 @@ route was stopped by the end of the session, after two restarts on DRT-1231.
 Slice enable trees and setup round (run 90)
 -------------------------------------------
 
-The 18 late enable pins all hang on one net, ``u_memory.u_wb_gate.enable``,
+On the repair's extraction the late pins are the enables of 20 copies of
+``u_memory.u_wb_gate`` (the hold round's comment gives the 18 of the route
+before the repair), and they all hang on one net, ``u_memory.u_wb_gate.enable``,
 which ``_60013_``, an AOI21 at x = 452 um, drives to the 42 copies of that
 gate and one other pin. Its input ``mem_wb_ready`` comes in near x = 506 um,
 and the copies spread from x = 402 to 589 um. The repair had buffered the net
@@ -460,6 +462,58 @@ placement. The two LEFs hold the same 2,939 pin and blockage shapes but for
 the blockage's bottom edge (0.031 against 0.037 um above the outline), so
 the slice's later stages were kept by giving their files newer dates in
 stage order. A build from an empty folder places the slice on run 86's LEF.
+
+Sign-off of run 90, and the two last stages (run 91)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew round read setup +6.5 ps at SS and hold +2.1 ps at FF, after
+swapping two drivers whose output slew was over 320 ps. Sign-off of run 90
+(``signoff run signoff/llc_slice.toml --record``) agreed on slack and failed
+on two other items::
+
+   PASS  slack        36 of 36 items passed, 213 s
+   FAIL  electrical   11 of 13 items passed, 209 s
+           fail slew/func/SS: 1 pins over; worst place19752/A 0.3258 ns (at most 0.32)
+   FAIL  macros       14 of 15 items passed, 398 s
+           fail lef/llc_bank: 10 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+
+Its setup report reads +5.7 ps at SS and its hold report +1.9 ps at FF. It
+was stopped after ``rtl``, with ``lvs``, ``routing``, ``ir``, ``gatesim``
+and the constraint items passed, and ``drc``, ``mutants`` and the goals not
+run, so it wrote no record.
+
+The slew round judges output pins, and place19752's input is at the far end
+of a wire from its driver. A stage after the slew round
+(``flow/llc_slice_sink_slew.tcl``) now swaps the driver of each standard cell
+input over the limit to its LVT twin, with the same hold floor. Its first
+version also took the banks' input pins, which sign-off does not judge, and
+swapped 392 drivers. It now skips block pins and swapped one
+(``place19753``, 325.8 to 288.4 ps at ``place19752/A``). The LEF item is the
+blockage edge of the section above. The last stage
+(``flow/llc_slice_bank_lef.tcl``) reads the routed DEF back on the current
+LEFs and stops unless the bank's outline and pins are the same and each of
+its blockages lies inside the one the slice was routed against::
+
+   Bank LEF: 2928 pin shapes equal, 10 blockages inside the routed ones, changed 1
+
+Given a copy of the LEF whose blockage starts at 0.020 um, the stage stopped
+with ``Bank LEF: the blockage LVTN 1080 20 288846 99900 lies outside what the
+slice was routed against``. Run 91 is those two stages on run 90 at
+``b25ea38``, and its GDS.
+
+=============================  ==============  ============  ============
+figure of the slice            run 87          run 90        run 91
+=============================  ==============  ============  ============
+setup at SS                    -47.5 ps        +5.7 ps       +5.7 ps
+endpoints under zero at SS     20              0             0
+hold at FF                     -15.7 ps        +1.9 ps       +1.9 ps
+standard cell inputs over      not read        1             0
+320 ps at SS
+bank LEF item                  not read        fail          pass
+=============================  ==============  ============  ============
+
+Run 87's figures are the hold round's fresh session on its repair's
+extraction, and those of runs 90 and 91 are sign-off's.
 
 What was not run
 ----------------

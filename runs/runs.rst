@@ -165,11 +165,15 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 86   llc_bank   setup round on 85,    +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
                 sign-off
 87   llc_slice  tree to repair on     -82.9      -1,515.0     -17.1     GR 0             0      n/a          parity_mends.rst
-                86's views, running
+                86's views
 88   llc_bank   905 MHz round 1 on    -21.8      -67.3        +8.4      n/a              0      n/a          parity_mends.rst
                 86
 89   llc_bank   905 MHz setup round   +3.1       0            +8.3      n/a              0      n/a          parity_mends.rst
                 on 88, sign-off
+90   llc_slice  enable trees, setup   +5.7       0            +1.9      n/a              0      n/a          parity_mends.rst
+                and slew on 87
+91   llc_slice  sink slew and LEF     +5.7       0            +1.9      n/a              0      n/a          parity_mends.rst
+                read-back on 90
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -244,7 +248,8 @@ and 89 give sign-off's slack, run 86 is the setup and slew rounds on run 85's
 repaired bank, and run 89 the same rounds at 905 MHz on run 88's first
 round. Run 87 is the slice's tree, routes and repairs on run 86's views, and
 its slack is the repair's own timing of the extraction before the repair, at
-SS for setup and FF for hold. Run 84's slack is the global route's repair on run 80's views, at SS
+SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, and run 90's
+sign-off was stopped before its end. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

@@ -501,6 +501,12 @@ with ``Bank LEF: the blockage LVTN 1080 20 288846 99900 lies outside what the
 slice was routed against``. Run 91 is those two stages on run 90 at
 ``b25ea38``, and its GDS.
 
+Sign-off of run 91 (``signoff run signoff/llc_slice.toml --record -j 12``)
+passed every item that it reached, among them slack, electrical, macros,
+LVS, IR drop, routing and mutants. Its machine was replaced after 330 of the
+360 DRC windows, so the run gave no verdict and wrote no record, and the
+databases of runs 80 to 91 were lost with it.
+
 =============================  ==============  ============  ============
 figure of the slice            run 87          run 90        run 91
 =============================  ==============  ============  ============

@@ -248,8 +248,9 @@ and 89 give sign-off's slack, run 86 is the setup and slew rounds on run 85's
 repaired bank, and run 89 the same rounds at 905 MHz on run 88's first
 round. Run 87 is the slice's tree, routes and repairs on run 86's views, and
 its slack is the repair's own timing of the extraction before the repair, at
-SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, and run 90's
-sign-off was stopped before its end. Run 84's slack is the global route's repair on run 80's views, at SS
+SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, run 90's
+sign-off was stopped before its end, and run 91's ended with its machine
+while its DRC windows ran. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

@@ -111,22 +111,54 @@ $(ECO_SLICE)/hold/6_final.odb: $(ECO_SLICE)/hold/routed.odb $(ECO_SLICE)/hold_fi
 	$(SLICE_ECO) run RUN_SCRIPT=flow/route_hold_final.tcl RUN_LOG_NAME_STEM=hold_final CORNERS='$(ECO_CORNERS)' \
 		HOLD_SDC=constraints/llc_slice_func_905.sdc HOLD_OUTPUT=$(ECO_SLICE)/hold
 
-# Slew round on the hold round's extraction, as in the 870 MHz build, with SLVT offered after LVT
+# Setup round on the hold round's extraction, as in the 870 MHz build, with SLVT offered after LVT
+ECO_SLICE_SETUP = SETUP_VT='LVT SLVT' SETUP_MARGIN=10 SETUP_HOLD_FLOOR=8
+$(ECO_SLICE)/setup.md5: FORCE
+	$(call stamp,flow/route_setup.tcl flow/route_markers.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(ECO_SLICE_SETUP))
+$(ECO_SLICE)/setup/routed.odb: $(ECO_SLICE)/hold/6_final.odb $(ECO_SLICE)/setup.md5
+	$(SLICE_ECO) run RUN_SCRIPT=flow/route_setup.tcl RUN_LOG_NAME_STEM=setup CORNERS='$(ECO_CORNERS)' $(ECO_SLICE_SETUP) \
+		SETUP_DATABASE=$(ECO_SLICE)/hold/6_final.odb SETUP_SPEF=$(ECO_SLICE)/hold/6_final.spef \
+		SETUP_SDC=constraints/llc_slice_func_905.sdc SETUP_OUTPUT=$(ECO_SLICE)/setup
+$(ECO_SLICE)/setup_final.md5: FORCE
+	$(call stamp,flow/route_setup_final.tcl flow/route_markers.tcl constraints/llc_slice_func_905.sdc)
+$(ECO_SLICE)/setup/6_final.odb: $(ECO_SLICE)/setup/routed.odb $(ECO_SLICE)/setup_final.md5
+	$(SLICE_ECO) run RUN_SCRIPT=flow/route_setup_final.tcl RUN_LOG_NAME_STEM=setup_final CORNERS='$(ECO_CORNERS)' \
+		SETUP_SDC=constraints/llc_slice_func_905.sdc SETUP_OUTPUT=$(ECO_SLICE)/setup
+
+# Slew round on the setup round's extraction, as in the 870 MHz build, with SLVT offered after LVT
 $(ECO_SLICE)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(ECO_SLEW))
-$(ECO_SLICE)/slew/6_final.odb: $(ECO_SLICE)/hold/6_final.odb $(ECO_SLICE)/slew.md5
+$(ECO_SLICE)/slew/6_final.odb: $(ECO_SLICE)/setup/6_final.odb $(ECO_SLICE)/slew.md5
 	$(SLICE_ECO) run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=slew CORNERS='$(ECO_CORNERS)' $(ECO_SLEW) \
-		SLEW_DATABASE=$(ECO_SLICE)/hold/6_final.odb SLEW_SPEF=$(ECO_SLICE)/hold/6_final.spef \
+		SLEW_DATABASE=$(ECO_SLICE)/setup/6_final.odb SLEW_SPEF=$(ECO_SLICE)/setup/6_final.spef \
 		SLEW_SDC=constraints/llc_slice_func_905.sdc SLEW_OUTPUT=$(ECO_SLICE)/slew
 
 # Second round, Vt swaps on the slew round's extraction with SLVT offered to LVT cells too
 $(ECO_SLICE)/round2.md5: FORCE
 	$(call stamp,eco/llc_slice_round2.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc, \
 		ECO_VT $(ECO_VT) ECO_CORNERS $(ECO_CORNERS))
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/slew/6_final.odb $(ECO_SLICE)/round2.md5
+$(ECO_SLICE)/round2/6_final.odb: $(ECO_SLICE)/slew/6_final.odb $(ECO_SLICE)/round2.md5
 	$(SLICE_ECO) run RUN_SCRIPT=eco/llc_slice_round2.tcl RUN_LOG_NAME_STEM=round2 CORNERS='$(ECO_CORNERS)' \
 		ROUND_DATABASE=$(ECO_SLICE)/slew/6_final.odb ROUND_SPEF=$(ECO_SLICE)/slew/6_final.spef \
-		ROUND_SDC=constraints/llc_slice_func_905.sdc ROUND_OUTPUT=$(ECO_SLICE)
+		ROUND_SDC=constraints/llc_slice_func_905.sdc ROUND_OUTPUT=$(ECO_SLICE)/round2
+
+# Slew at standard cell inputs, as in the 870 MHz build
+$(ECO_SLICE)/sink.md5: FORCE
+	$(call stamp,flow/llc_slice_sink_slew.tcl constraints/llc_slice_func_905.sdc constraints/llc_slice_ports.sdc,$(ECO_SLEW))
+$(ECO_SLICE)/sink/6_final.odb: $(ECO_SLICE)/round2/6_final.odb $(ECO_SLICE)/sink.md5
+	$(SLICE_ECO) run RUN_SCRIPT=flow/llc_slice_sink_slew.tcl RUN_LOG_NAME_STEM=sink CORNERS='$(ECO_CORNERS)' $(ECO_SLEW) \
+		SINK_DATABASE=$(ECO_SLICE)/round2/6_final.odb SINK_SPEF=$(ECO_SLICE)/round2/6_final.spef \
+		SINK_SDC=constraints/llc_slice_func_905.sdc SINK_OUTPUT=$(ECO_SLICE)/sink
+
+# Final database read back against the revised bank's LEF, whose blockage follows the revised bank's shapes
+$(ECO_SLICE)/readback.md5: FORCE
+	$(call stamp,flow/llc_slice_bank_lef.tcl)
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/sink/6_final.odb $(ECO_SLICE)/readback.md5 $(ECO_BANK)/abstract/llc_bank.lef
+	$(SLICE_ECO) run RUN_SCRIPT=flow/llc_slice_bank_lef.tcl RUN_LOG_NAME_STEM=readback \
+		READBACK_DATABASE=$(ECO_SLICE)/sink/6_final.odb READBACK_DEF=$(ECO_SLICE)/sink/readback.def \
+		READBACK_OUTPUT=$(ECO_SLICE)
+	cp $(ECO_SLICE)/sink/6_final.def $(ECO_SLICE)/sink/6_final.v $(ECO_SLICE)/sink/6_final.sdc \
+		$(ECO_SLICE)/sink/6_final.spef $(ECO_SLICE)/
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb $(ECO_BANK)/6_final.gds
 	$(SLICE_ECO) do-gds

@@ -521,6 +521,38 @@ bank LEF item                  not read        fail          pass
 Run 87's figures are the hold round's fresh session on its repair's
 extraction, and those of runs 90 and 91 are sign-off's.
 
+Both levels from an empty folder (runs 92 to 94)
+------------------------------------------------
+
+With the databases gone, the bank was built again at ``261e3bf`` (the
+scripts of ``b25ea38``) with ``make llc_bank-repair llc_bank-abstract`` at 8
+threads, from an empty folder in 2 hours 28 minutes. This is run 92. Every
+figure that its logs share with runs 80, 85 and 86 came out the same: the
+placement at 15,238 um2 and 54%, the repair's 757 cells and its readings
+before and after its route, the three swaps taken back, and the setup
+round's 36 Vt swaps and 7 resized cells, whose route stalled at 96 markers
+and was routed clean by the second session::
+
+   Repair before, slow: setup -113.9 ps (total -8541.3 ps), hold -36.1 ps (total -131.3 ps)
+   Repair final, slow: setup -5.9 ps (total -5.9 ps), hold 17.8 ps (total 0.0 ps)
+   Setup round routed, slow: setup 7.3 ps (total 0.0 ps), hold 17.7 ps (total 0.0 ps)
+   Slew round after, fast: setup 133.6 ps (total 0.0 ps), hold 8.4 ps (total 0.0 ps)
+
+The marker counts of the routes' rounds (the router's DRT-0199 lines)
+differ in some rounds from those quoted above for run 85, 12,287 against
+9,037 in the repair's first round and 51 against 43 in its eighth, and both
+routes end clean in the same round. Why they differ was not traced. Sign-off of run 92
+without ``--record`` (``signoff run signoff/llc_bank.toml -j 3 --out
+build/signoff/llc_bank_run92``) compares its figures with the record of
+run 86, and passes::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So ``make`` rebuilds the signed-off bank from the committed files, with
+setup +7.3 ps at SS, hold +8.4 ps at FF, 4,364.3 um2 of cells and
+3.8135e+05 um of wire, as in run 86.
+
 What was not run
 ----------------
 

@@ -174,6 +174,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 and slew on 87
 91   llc_slice  sink slew and LEF     +5.7       0            +1.9      n/a              0      n/a          parity_mends.rst
                 read-back on 90
+92   llc_bank   rebuilt from an       +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
+                empty folder
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -250,7 +252,7 @@ round. Run 87 is the slice's tree, routes and repairs on run 86's views, and
 its slack is the repair's own timing of the extraction before the repair, at
 SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, run 90's
 sign-off was stopped before its end, and run 91's ended with its machine
-while its DRC windows ran. Run 84's slack is the global route's repair on run 80's views, at SS
+while its DRC windows ran. Run 92's slack is its sign-off's. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

@@ -553,6 +553,25 @@ So ``make`` rebuilds the signed-off bank from the committed files, with
 setup +7.3 ps at SS, hold +8.4 ps at FF, 4,364.3 um2 of cells and
 3.8135e+05 um of wire, as in run 86.
 
+Run 94 is ``make eco-bank-layout`` on run 92's bank. Its first round, setup
+round and slew round gave the figures of runs 88 and 89, down to the same 32
+Vt swaps and 3 resized cells of the setup round::
+
+   Repair routed, slow: setup -36.0 ps (total -523.6 ps), hold 16.8 ps (total 0.0 ps)
+   Setup round before, slow: setup -21.8 ps (total -67.3 ps), hold 16.8 ps (total 0.0 ps)
+   Setup round routed, slow: setup 3.1 ps (total 0.0 ps), hold 16.9 ps (total 0.0 ps)
+   ECO: 4 of 35080 cells moved (0.01%), 9 resized, 240 swapped to another Vt, 4 buffers added
+   ECO: 29 of 30275 placed cells SLVT (0.10%)
+   ECO check of llc_bank passed
+
+Its sign-off against run 89's record (``signoff run
+signoff/llc_bank_905.toml -j 4 -D eco=build/eco --out
+build/signoff/llc_bank_905_run94``) passes with setup +3.1 ps at SS and hold
++8.3 ps at FF::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS llc_bank_905: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 

@@ -572,9 +572,37 @@ build/signoff/llc_bank_905_run94``) passes with setup +3.1 ps at SS and hold
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS llc_bank_905: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Run 93 is ``make llc_slice-repair`` from the empty folder, started once run
+92's views were written, at 8 threads beside runs 94 and the sign-offs.
+Its synthesis and placement read run 92's LEF of the bank, where runs 84 and
+87 read run 80's. The placement gives 129,501 um2 at 74%, and the tree
+splits the 76 clock gates into 1,843 copies and pads their groups to a
+target of 582.1 ps::
+
+   Clock balance: bank pins at 341.0 ps, bank tree 189.6 to 269.6 ps, target 582.1 ps
+   Clock balance after pass 2 (971 groups padded): 2025 groups, means 563.4 to 599.7 ps
+
+The global route's repair ends at -42.7 ps at SS (run 87, -67.0 ps), and the
+detailed route ended clean after seven rounds in 95 minutes (29,940, 4,543,
+3,318, 74, 28, 21 and 0 markers). On its extraction the repair after the
+route reads::
+
+   Repair before, slow: setup -51.3 ps (total -381.3 ps), hold 2.4 ps (total 0.0 ps)
+   Repair before, fast: setup 220.4 ps (total 0.0 ps), hold -29.4 ps (total -748.7 ps)
+
+against -82.9 ps (total -1,515.0 ps) at SS in run 87, so the slice placed on
+the current LEF starts its repair 31.6 ps better. The repair, the rounds
+after it and the slice's sign-off have not yet run to their end.
+
 What was not run
 ----------------
 
-The slice's sign-off at both revisions, flat timing, scan shift, four-state
-reset, the slew at the banks' pins and the hand-off views have not run on the
-mended RTL. The bank's sign-off ran at both revisions (runs 86 and 89).
+The slice's sign-off has not run to a verdict on the mended RTL at either
+revision. On run 91 at 870 MHz, ``make scan-shift`` and ``make reset-x``
+passed, and flat timing and the slew at the banks' pins failed with the
+figures that the README lists. None of the project's own checks has run on
+the 905 MHz slice of the mended RTL, and the slice's hand-off views of run 91
+were lost with its machine. The bank's sign-off
+ran at both revisions (runs 86 and 89, and again on the rebuild in runs 92
+and 94), and its hand-off views of both revisions were built from runs 92
+and 94 with ``make`` on their files, which the ``handoff`` targets list.

@@ -176,6 +176,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 read-back on 90
 92   llc_bank   rebuilt from an       +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
                 empty folder
+93   llc_slice  rebuilt, routed;      -51.3      -381.3       -29.4     n/a              0      n/a          parity_mends.rst
+                repair under way
 94   llc_bank   905 MHz rounds on     +3.1       0            +8.3      n/a              0      n/a          parity_mends.rst
                 92, sign-off
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
@@ -254,7 +256,8 @@ round. Run 87 is the slice's tree, routes and repairs on run 86's views, and
 its slack is the repair's own timing of the extraction before the repair, at
 SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, run 90's
 sign-off was stopped before its end, and run 91's ended with its machine
-while its DRC windows ran. Runs 92 and 94 give sign-off's slack, run 94's at 1.105 ns. Run 84's slack is the global route's repair on run 80's views, at SS
+while its DRC windows ran. Runs 92 and 94 give sign-off's slack, run 94's at 1.105 ns, and run 93's is
+the repair's own timing of the extraction before the repair, as for run 87. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

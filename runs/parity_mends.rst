@@ -591,8 +591,23 @@ route reads::
    Repair before, fast: setup 220.4 ps (total 0.0 ps), hold -29.4 ps (total -748.7 ps)
 
 against -82.9 ps (total -1,515.0 ps) at SS in run 87, so the slice placed on
-the current LEF starts its repair 31.6 ps better. The repair, the rounds
-after it and the slice's sign-off have not yet run to their end.
+the current LEF starts its repair 31.6 ps better. The repair added 649 cells,
+and its route of every wire ended clean after seven rounds (30,058, 4,532,
+3,315, 76, 8, 8 and 0 markers). The hold round's fresh session on that
+extraction then read, before and after it rebuilt the enable net of
+``u_memory.u_wb_gate`` (without the new tree's wires)::
+
+   Repair final, slow: setup -0.6 ps (total -0.6 ps), hold 0.3 ps (total 0.0 ps)
+   Hold round before, slow: setup -7.8 ps (total -21.2 ps), hold 4.3 ps (total 0.0 ps)
+   Hold round before, fast: setup 223.5 ps (total 0.0 ps), hold -25.2 ps (total -626.9 ps)
+   Enable trees: _60013_/Y, 17 buffers removed, 42 pins under a new tree, u_memory.u_wb_gate.u_cell_copy_37/ENA from 2.2 ps to 110.9 ps without its wires
+   Hold round after the enable trees, slow: setup -7.8 ps (total -9.6 ps), hold 4.3 ps (total 0.0 ps)
+
+Run 87's fresh session had read -47.5 ps at SS and -15.7 ps at FF at the
+same point. So the repair's own final figure was 7.2 ps better than the
+fresh session here, where on run 87 it had been 8.6 ps worse. The hold
+round, the stages after it and the slice's sign-off had not run to their
+end when this was written.
 
 What was not run
 ----------------

@@ -176,8 +176,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 read-back on 90
 92   llc_bank   rebuilt from an       +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
                 empty folder
-93   llc_slice  rebuilt, routed;      -51.3      -381.3       -29.4     n/a              0      n/a          parity_mends.rst
-                repair under way
+93   llc_slice  rebuilt, repaired;    -51.3      -381.3       -29.4     n/a              0      n/a          parity_mends.rst
+                hold round under way
 94   llc_bank   905 MHz rounds on     +3.1       0            +8.3      n/a              0      n/a          parity_mends.rst
                 92, sign-off
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================

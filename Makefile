@@ -311,19 +311,33 @@ $(SLICE_REPAIRED)/sink/6_final.odb: $(SLICE_REPAIRED)/slew/6_final.odb $(SLICE_R
 		CORNERS='slow typical fast' $(SLICE_SLEW) SINK_DATABASE=$(SLICE_REPAIRED)/slew/6_final.odb \
 		SINK_SPEF=$(SLICE_REPAIRED)/slew/6_final.spef SINK_SDC=constraints/llc_slice_func.sdc SINK_OUTPUT=$(SLICE_REPAIRED)/sink
 
+# Clock trunk on SLVT twins
+# Flat timing of run 91 read 632.7 ps of insertion at SS against 590 ps, and the trunk from the clk pin to
+# the centre of the H clocks every register of both levels. Its three LVT buffers become SLVT on the
+# routed database, which moves every clock pin alike. This stage and the two after it take the SLVT cells'
+# views and layouts.
+SLICE_TRUNK_VT = ASAP7_USE_VT='RVT LVT SLVT'
+$(SLICE_REPAIRED)/trunk.md5: FORCE
+	$(call stamp,flow/llc_slice_trunk_vt.tcl constraints/llc_slice_func.sdc)
+$(SLICE_REPAIRED)/trunk/6_final.odb: $(SLICE_REPAIRED)/sink/6_final.odb $(SLICE_REPAIRED)/trunk.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_trunk_vt.tcl \
+		RUN_LOG_NAME_STEM=6_0_trunk CORNERS='slow typical fast' TRUNK_DATABASE=$(SLICE_REPAIRED)/sink/6_final.odb \
+		TRUNK_SPEF=$(SLICE_REPAIRED)/sink/6_final.spef TRUNK_SDC=constraints/llc_slice_func.sdc \
+		TRUNK_OUTPUT=$(SLICE_REPAIRED)/trunk
+
 # Final database read back against the bank's current LEF
 # Sign-off compares the bank in the slice's database with the bank's LEF. Run 90's slice was placed on
 # run 80's LEF, whose blockage starts 0.031 um above the bank's outline where run 86's starts at 0.037 um.
 $(SLICE_REPAIRED)/readback.md5: FORCE
 	$(call stamp,flow/llc_slice_bank_lef.tcl)
-$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/sink/6_final.odb $(SLICE_REPAIRED)/readback.md5 $(ABSTRACT)/lef.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/llc_slice_bank_lef.tcl RUN_LOG_NAME_STEM=6_0_readback \
-		READBACK_DATABASE=$(SLICE_REPAIRED)/sink/6_final.odb READBACK_DEF=$(SLICE_REPAIRED)/sink/readback.def \
-		READBACK_OUTPUT=$(SLICE_REPAIRED)
-	cp $(SLICE_REPAIRED)/sink/6_final.def $(SLICE_REPAIRED)/sink/6_final.v $(SLICE_REPAIRED)/sink/6_final.sdc \
-		$(SLICE_REPAIRED)/sink/6_final.spef $(SLICE_REPAIRED)/
+$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/trunk/6_final.odb $(SLICE_REPAIRED)/readback.md5 $(ABSTRACT)/lef.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_bank_lef.tcl \
+		RUN_LOG_NAME_STEM=6_0_readback READBACK_DATABASE=$(SLICE_REPAIRED)/trunk/6_final.odb \
+		READBACK_DEF=$(SLICE_REPAIRED)/trunk/readback.def READBACK_OUTPUT=$(SLICE_REPAIRED)
+	cp $(SLICE_REPAIRED)/trunk/6_final.def $(SLICE_REPAIRED)/trunk/6_final.v $(SLICE_REPAIRED)/trunk/6_final.sdc \
+		$(SLICE_REPAIRED)/trunk/6_final.spef $(SLICE_REPAIRED)/
 $(SLICE_REPAIRED)/6_final.gds: $(SLICE_REPAIRED)/6_final.odb $(BANK_REPAIRED)/6_final.gds
-	$(SLICE_BACKEND) FLOW_VARIANT=repair do-gds
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) do-gds
 
 # Bump sites for the slice's drop analysis, generated from its floorplan and committed. Run it after
 # llc_slice-floorplan whenever the grid changes.

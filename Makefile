@@ -251,20 +251,36 @@ $(SLICE_REPAIRED)/repair.md5: FORCE
 $(SLICE_REPAIRED)/route/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIRED)/repair.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair run $(REPAIR) $(SLICE_REPAIR_MARGINS) REPAIR_DATABASE=$(SLICE_RESULTS)/6_final.odb \
 		REPAIR_SPEF=$(SLICE_RESULTS)/6_final.spef REPAIR_SDC=constraints/llc_slice_func.sdc REPAIR_OUTPUT=$(SLICE_REPAIRED)/route
+
+# Clock trunk and west column on SLVT twins, ahead of the hold round
+# Flat timing of run 91 read 632.7 ps of insertion at SS against 590 ps. The three trunk buffers from the
+# clk pin to the centre of the H clock every register of both levels, and the routed west arm of the H
+# reaches the west banks about 14 ps after the east arm reaches the east ones, which the tree's estimates
+# had level. Those four LVT buffers become SLVT, and the rounds after them time and repair the new clock.
+# This stage and every later one of the chain take the SLVT cells' views and layouts.
+SLICE_TRUNK_VT = ASAP7_USE_VT='RVT LVT SLVT'
+$(SLICE_REPAIRED)/trunk.md5: FORCE
+	$(call stamp,flow/llc_slice_trunk_vt.tcl constraints/llc_slice_func.sdc)
+$(SLICE_REPAIRED)/trunk/6_final.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/trunk.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_trunk_vt.tcl \
+		RUN_LOG_NAME_STEM=6_0_trunk CORNERS='slow typical fast' TRUNK_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
+		TRUNK_SPEF=$(SLICE_REPAIRED)/route/6_final.spef TRUNK_SDC=constraints/llc_slice_func.sdc \
+		TRUNK_OUTPUT=$(SLICE_REPAIRED)/trunk
+
 $(SLICE_REPAIRED)/hold.md5: FORCE
 	$(call stamp,flow/route_hold.tcl flow/enable_tree.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc \
 		constraints/llc_slice_ports.sdc,$(SLICE_HOLD_ROUND))
-$(SLICE_REPAIRED)/hold/routed.odb: $(SLICE_REPAIRED)/route/6_final.odb $(SLICE_REPAIRED)/hold.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
-		CORNERS='slow typical fast' $(SLICE_HOLD_ROUND) HOLD_DATABASE=$(SLICE_REPAIRED)/route/6_final.odb \
-		HOLD_SPEF=$(SLICE_REPAIRED)/route/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc \
+$(SLICE_REPAIRED)/hold/routed.odb: $(SLICE_REPAIRED)/trunk/6_final.odb $(SLICE_REPAIRED)/hold.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
+		CORNERS='slow typical fast' $(SLICE_HOLD_ROUND) HOLD_DATABASE=$(SLICE_REPAIRED)/trunk/6_final.odb \
+		HOLD_SPEF=$(SLICE_REPAIRED)/trunk/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc \
 		HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
 
 # Markers of the hold round's route, routed again in a session of their own
 $(SLICE_REPAIRED)/hold_final.md5: FORCE
 	$(call stamp,flow/route_hold_final.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc)
 $(SLICE_REPAIRED)/hold/6_final.odb: $(SLICE_REPAIRED)/hold/routed.odb $(SLICE_REPAIRED)/hold_final.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_hold_final.tcl RUN_LOG_NAME_STEM=6_0_hold_final \
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/route_hold_final.tcl RUN_LOG_NAME_STEM=6_0_hold_final \
 		CORNERS='slow typical fast' HOLD_SDC=constraints/llc_slice_func.sdc HOLD_OUTPUT=$(SLICE_REPAIRED)/hold
 
 # Setup round on the hold round's extraction, as for the bank
@@ -275,7 +291,7 @@ SLICE_SETUP = SETUP_VT=LVT SETUP_MARGIN=10 SETUP_HOLD_FLOOR=8
 $(SLICE_REPAIRED)/setup.md5: FORCE
 	$(call stamp,flow/route_setup.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SETUP))
 $(SLICE_REPAIRED)/setup/routed.odb: $(SLICE_REPAIRED)/hold/6_final.odb $(SLICE_REPAIRED)/setup.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_setup.tcl RUN_LOG_NAME_STEM=6_0_setup \
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/route_setup.tcl RUN_LOG_NAME_STEM=6_0_setup \
 		CORNERS='slow typical fast' $(SLICE_SETUP) SETUP_DATABASE=$(SLICE_REPAIRED)/hold/6_final.odb \
 		SETUP_SPEF=$(SLICE_REPAIRED)/hold/6_final.spef SETUP_SDC=constraints/llc_slice_func.sdc \
 		SETUP_OUTPUT=$(SLICE_REPAIRED)/setup
@@ -284,7 +300,7 @@ $(SLICE_REPAIRED)/setup/routed.odb: $(SLICE_REPAIRED)/hold/6_final.odb $(SLICE_R
 $(SLICE_REPAIRED)/setup_final.md5: FORCE
 	$(call stamp,flow/route_setup_final.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc)
 $(SLICE_REPAIRED)/setup/6_final.odb: $(SLICE_REPAIRED)/setup/routed.odb $(SLICE_REPAIRED)/setup_final.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_setup_final.tcl RUN_LOG_NAME_STEM=6_0_setup_final \
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/route_setup_final.tcl RUN_LOG_NAME_STEM=6_0_setup_final \
 		CORNERS='slow typical fast' SETUP_SDC=constraints/llc_slice_func.sdc SETUP_OUTPUT=$(SLICE_REPAIRED)/setup
 
 # Slew round by Vt swap on the setup round's extraction
@@ -297,7 +313,7 @@ SLICE_SLEW = SLEW_LIMIT=320 SLEW_VT=LVT SLEW_SETUP_MARGIN=3 SLEW_HOLD_FLOOR=8
 $(SLICE_REPAIRED)/slew.md5: FORCE
 	$(call stamp,flow/route_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
 $(SLICE_REPAIRED)/slew/6_final.odb: $(SLICE_REPAIRED)/setup/6_final.odb $(SLICE_REPAIRED)/slew.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=6_0_slew \
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/route_slew.tcl RUN_LOG_NAME_STEM=6_0_slew \
 		CORNERS='slow typical fast' $(SLICE_SLEW) SLEW_DATABASE=$(SLICE_REPAIRED)/setup/6_final.odb \
 		SLEW_SPEF=$(SLICE_REPAIRED)/setup/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc \
 		SLEW_OUTPUT=$(SLICE_REPAIRED)/slew
@@ -307,35 +323,21 @@ $(SLICE_REPAIRED)/slew/6_final.odb: $(SLICE_REPAIRED)/setup/6_final.odb $(SLICE_
 $(SLICE_REPAIRED)/sink.md5: FORCE
 	$(call stamp,flow/llc_slice_sink_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
 $(SLICE_REPAIRED)/sink/6_final.odb: $(SLICE_REPAIRED)/slew/6_final.odb $(SLICE_REPAIRED)/sink.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair run RUN_SCRIPT=flow/llc_slice_sink_slew.tcl RUN_LOG_NAME_STEM=6_0_sink \
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_sink_slew.tcl RUN_LOG_NAME_STEM=6_0_sink \
 		CORNERS='slow typical fast' $(SLICE_SLEW) SINK_DATABASE=$(SLICE_REPAIRED)/slew/6_final.odb \
 		SINK_SPEF=$(SLICE_REPAIRED)/slew/6_final.spef SINK_SDC=constraints/llc_slice_func.sdc SINK_OUTPUT=$(SLICE_REPAIRED)/sink
-
-# Clock trunk on SLVT twins
-# Flat timing of run 91 read 632.7 ps of insertion at SS against 590 ps, and the trunk from the clk pin to
-# the centre of the H clocks every register of both levels. Its three LVT buffers become SLVT on the
-# routed database, which moves every clock pin alike. This stage and the two after it take the SLVT cells'
-# views and layouts.
-SLICE_TRUNK_VT = ASAP7_USE_VT='RVT LVT SLVT'
-$(SLICE_REPAIRED)/trunk.md5: FORCE
-	$(call stamp,flow/llc_slice_trunk_vt.tcl constraints/llc_slice_func.sdc)
-$(SLICE_REPAIRED)/trunk/6_final.odb: $(SLICE_REPAIRED)/sink/6_final.odb $(SLICE_REPAIRED)/trunk.md5
-	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_trunk_vt.tcl \
-		RUN_LOG_NAME_STEM=6_0_trunk CORNERS='slow typical fast' TRUNK_DATABASE=$(SLICE_REPAIRED)/sink/6_final.odb \
-		TRUNK_SPEF=$(SLICE_REPAIRED)/sink/6_final.spef TRUNK_SDC=constraints/llc_slice_func.sdc \
-		TRUNK_OUTPUT=$(SLICE_REPAIRED)/trunk
 
 # Final database read back against the bank's current LEF
 # Sign-off compares the bank in the slice's database with the bank's LEF. Run 90's slice was placed on
 # run 80's LEF, whose blockage starts 0.031 um above the bank's outline where run 86's starts at 0.037 um.
 $(SLICE_REPAIRED)/readback.md5: FORCE
 	$(call stamp,flow/llc_slice_bank_lef.tcl)
-$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/trunk/6_final.odb $(SLICE_REPAIRED)/readback.md5 $(ABSTRACT)/lef.md5
+$(SLICE_REPAIRED)/6_final.odb: $(SLICE_REPAIRED)/sink/6_final.odb $(SLICE_REPAIRED)/readback.md5 $(ABSTRACT)/lef.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_bank_lef.tcl \
-		RUN_LOG_NAME_STEM=6_0_readback READBACK_DATABASE=$(SLICE_REPAIRED)/trunk/6_final.odb \
-		READBACK_DEF=$(SLICE_REPAIRED)/trunk/readback.def READBACK_OUTPUT=$(SLICE_REPAIRED)
-	cp $(SLICE_REPAIRED)/trunk/6_final.def $(SLICE_REPAIRED)/trunk/6_final.v $(SLICE_REPAIRED)/trunk/6_final.sdc \
-		$(SLICE_REPAIRED)/trunk/6_final.spef $(SLICE_REPAIRED)/
+		RUN_LOG_NAME_STEM=6_0_readback READBACK_DATABASE=$(SLICE_REPAIRED)/sink/6_final.odb \
+		READBACK_DEF=$(SLICE_REPAIRED)/sink/readback.def READBACK_OUTPUT=$(SLICE_REPAIRED)
+	cp $(SLICE_REPAIRED)/sink/6_final.def $(SLICE_REPAIRED)/sink/6_final.v $(SLICE_REPAIRED)/sink/6_final.sdc \
+		$(SLICE_REPAIRED)/sink/6_final.spef $(SLICE_REPAIRED)/
 $(SLICE_REPAIRED)/6_final.gds: $(SLICE_REPAIRED)/6_final.odb $(BANK_REPAIRED)/6_final.gds
 	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) do-gds
 

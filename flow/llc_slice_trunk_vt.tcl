@@ -1,4 +1,4 @@
-# The slice's clock trunk on SLVT twins, on the routed and repaired database
+# The slice's clock trunk and west column buffer on SLVT twins, on the routed and repaired database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set output $::env(TRUNK_OUTPUT)
@@ -30,14 +30,15 @@ proc report_arrivals {label} {
   puts "Trunk $label: bank pins and west, middle and east taps at $values ps, latest corner"
 }
 
-# Trunk buffers
+# Trunk buffers and west column
 # Every register and macro of both levels is clocked through the three trunk buffers from the clk pin to
-# the centre of the H, so their delay adds to the insertion everywhere and to no skew or slack. Their SLVT
-# twins have the same outline and pins, so no wire changes. A trial on run 93's repair, before its hold
-# round, read flat insertion at SS of 638.6 ps with the LVT trunk and 613.9 ps with the SLVT one, and its
-# earliest and latest clock pins moved alike.
+# the centre of the H, so their delay adds to the insertion everywhere and to no skew. The west arm of the
+# H is routed longer than the east one, so the west banks and the west tap were clocked 14 and 11 ps after
+# the east ones at SS on run 93's repair, where the tree's estimates had them level. The four buffers get
+# their SLVT twins, which have the same outline and pins, so no wire changes. On run 93's repair, flat
+# insertion at SS then read 601.3 ps and skew 109.4 ps, against 638.6 and 120.6 ps with LVT.
 report_arrivals before
-foreach name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {
+foreach name {clock_trunk_0 clock_trunk_1 clock_trunk_2 clock_west_column} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "Trunk: no instance $name"
@@ -51,16 +52,6 @@ foreach name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {
 }
 report_arrivals after
 
-# Routed database, a full DEF for the read-back, and a DEF without blockages for the GDS
+# Routed database for the hold round, with the same extraction
 write_db $output/6_final.odb
-write_def $output/readback.def
-file copy -force [file dirname $::env(TRUNK_DATABASE)]/6_final.sdc $output/6_final.sdc
 file copy -force $::env(TRUNK_SPEF) $output/6_final.spef
-set written [odb::dbDatabase_create]
-odb::read_db $written $output/6_final.odb
-set written_block [[$written getChip] getBlock]
-foreach obstruction [$written_block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-odb::write_def $written_block $output/6_final.def
-write_verilog $output/6_final.v -remove_cells [find_physical_only_masters]

@@ -451,7 +451,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 BANK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 SLICE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_256x34.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(CURDIR)/$(ABSTRACT)/llc_bank.lef
+	$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeram7_256x34.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(CURDIR)/$(ABSTRACT)/llc_bank.lef
 
 pictures: runs/llc_bank_placed.png runs/llc_slice_placed.png runs/llc_bank_routed.png runs/llc_slice_routed.png
 

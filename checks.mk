@@ -12,9 +12,10 @@ scan-shift:
 reset-x:
 	FLOW_HOME=$(FLOW_HOME) tb/reset_x/run_reset_x.sh $(BANK_DATABASE) $(SLICE_DATABASE) build/netlist_sims/reset_x
 
-# Slew at the banks' input pins, at SS on the slice's own extraction
+# Slew at the banks' input pins, at SS on the slice's own extraction, with the trunk's SLVT views
 bank-pin-slew:
-	$(SLICE_BACKEND) FLOW_VARIANT=$(SLICE_VARIANT) run RUN_SCRIPT=scripts/bank_pin_slew.tcl RUN_LOG_NAME_STEM=bank_pin_slew \
+	$(SLICE_BACKEND) FLOW_VARIANT=$(SLICE_VARIANT) $(SLICE_TRUNK_VT) run RUN_SCRIPT=scripts/bank_pin_slew.tcl \
+		RUN_LOG_NAME_STEM=bank_pin_slew \
 		CORNERS=slow PIN_SLEW_DATABASE=$(SLICE_DATABASE) PIN_SLEW_SPEF=$(basename $(SLICE_DATABASE)).spef \
 		PIN_SLEW_SDC=constraints/llc_slice_func.sdc
 

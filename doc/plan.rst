@@ -918,6 +918,15 @@ insertion and 25 ps of skew. The spread inside the bank is 83 ps against the
 60 ps of the split, and the top's registers were padded to a target taken from
 placement estimates, which the routed banks' registers exceed.
 
+The trunk clocks every register of both levels, so its delay counts in full
+against the insertion limit and not at all against the skew. After the route
+and its repair, the three trunk buffers therefore take their SLVT twins, which
+have the same outline and pins, and so does the west column buffer, because
+the router takes the H's west arm further than the east one and the tree's
+estimates cannot see that (``flow/llc_slice_trunk_vt.tcl``). These four are
+the only SLVT cells of the 870 MHz design, and the rounds after them time the
+clock as it ships.
+
 Port delays count from the mean clock arrival at the port registers, not from
 the pin. The integration notes define this reference and what the neighbours
 must match.

@@ -318,14 +318,34 @@ $(SLICE_REPAIRED)/slew/6_final.odb: $(SLICE_REPAIRED)/setup/6_final.odb $(SLICE_
 		SLEW_SPEF=$(SLICE_REPAIRED)/setup/6_final.spef SLEW_SDC=constraints/llc_slice_func.sdc \
 		SLEW_OUTPUT=$(SLICE_REPAIRED)/slew
 
+# Clock pins over the slew limit and the last hold misses, on the slew round's extraction
+# Sign-off of run 95 read 94.1 ps of clock slew at TT at two registers 34 um from their leaf across the
+# macro row, and hold -1.1 ps at FF from req_data[126], where the hold round's route had moved the wires.
+# A far clock pin moves to a nearby leaf whose pins arrive as it does, and the hold round's delay buffers
+# are offered once more. The markers are routed again and the result extracted as in the hold round.
+SLICE_PINS = HOLD_TARGET=8 CLOCK_PIN_SLEW=55
+$(SLICE_REPAIRED)/pins.md5: FORCE
+	$(call stamp,flow/llc_slice_clock_pins.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc \
+		constraints/llc_slice_ports.sdc,$(SLICE_PINS))
+$(SLICE_REPAIRED)/pins/routed.odb: $(SLICE_REPAIRED)/slew/6_final.odb $(SLICE_REPAIRED)/pins.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_clock_pins.tcl \
+		RUN_LOG_NAME_STEM=6_0_pins CORNERS='slow typical fast' $(SLICE_PINS) PINS_DATABASE=$(SLICE_REPAIRED)/slew/6_final.odb \
+		PINS_SPEF=$(SLICE_REPAIRED)/slew/6_final.spef HOLD_SDC=constraints/llc_slice_func.sdc HOLD_OUTPUT=$(SLICE_REPAIRED)/pins
+$(SLICE_REPAIRED)/pins_final.md5: FORCE
+	$(call stamp,flow/route_hold_final.tcl flow/route_markers.tcl constraints/llc_slice_func.sdc)
+$(SLICE_REPAIRED)/pins/6_final.odb: $(SLICE_REPAIRED)/pins/routed.odb $(SLICE_REPAIRED)/pins_final.md5
+	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/route_hold_final.tcl \
+		RUN_LOG_NAME_STEM=6_0_pins_final CORNERS='slow typical fast' HOLD_SDC=constraints/llc_slice_func.sdc \
+		HOLD_OUTPUT=$(SLICE_REPAIRED)/pins
+
 # Slew at input pins, which the slew round does not judge, by Vt swap of their drivers
 # On run 90 sign-off read 325.8 ps at SS at the input of place19752, 0 output pins being over the limit.
 $(SLICE_REPAIRED)/sink.md5: FORCE
 	$(call stamp,flow/llc_slice_sink_slew.tcl constraints/llc_slice_func.sdc constraints/llc_slice_ports.sdc,$(SLICE_SLEW))
-$(SLICE_REPAIRED)/sink/6_final.odb: $(SLICE_REPAIRED)/slew/6_final.odb $(SLICE_REPAIRED)/sink.md5
+$(SLICE_REPAIRED)/sink/6_final.odb: $(SLICE_REPAIRED)/pins/6_final.odb $(SLICE_REPAIRED)/sink.md5
 	$(SLICE_BACKEND) FLOW_VARIANT=repair $(SLICE_TRUNK_VT) run RUN_SCRIPT=flow/llc_slice_sink_slew.tcl RUN_LOG_NAME_STEM=6_0_sink \
-		CORNERS='slow typical fast' $(SLICE_SLEW) SINK_DATABASE=$(SLICE_REPAIRED)/slew/6_final.odb \
-		SINK_SPEF=$(SLICE_REPAIRED)/slew/6_final.spef SINK_SDC=constraints/llc_slice_func.sdc SINK_OUTPUT=$(SLICE_REPAIRED)/sink
+		CORNERS='slow typical fast' $(SLICE_SLEW) SINK_DATABASE=$(SLICE_REPAIRED)/pins/6_final.odb \
+		SINK_SPEF=$(SLICE_REPAIRED)/pins/6_final.spef SINK_SDC=constraints/llc_slice_func.sdc SINK_OUTPUT=$(SLICE_REPAIRED)/sink
 
 # Final database read back against the bank's current LEF
 # Sign-off compares the bank in the slice's database with the bank's LEF. Run 90's slice was placed on

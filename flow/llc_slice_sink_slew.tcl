@@ -1,4 +1,4 @@
-# Slew at the slice's input pins by Vt swap of their drivers, on the slew round's extraction
+# Slew at the slice's input pins by Vt swap of their drivers, on the extraction of the stage before it
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set output $::env(SINK_OUTPUT)

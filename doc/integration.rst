@@ -130,38 +130,39 @@ enters at the southwest corner on M7. The top's trunk and H reach the four bank
 clock pins, and each bank's own tree reaches its registers. The specification
 limits insertion to 590 ps and skew to 100 ps across both levels. The plan's
 second split gives about 340 ps to the bank clock pins and 250 ps to the bank.
-The slice as built misses both limits. Flat timing reads 614.5 ps of
-insertion and 116.3 ps of skew at SS, and 435.0 ps and 138.5 ps at FF
-(run 70, the final databases of both levels).
+The slice as built misses both limits. On the final databases of both
+levels at 870 MHz (run 97), flat timing reads 601.3 ps of insertion and
+109.5 ps of skew at SS, and 425.6 ps and 124.5 ps at FF. The 905 MHz slice
+of the current RTL has no flat figures yet.
 
 Port delays count from the mean clock arrival at the level's registers, at each
 corner, and not from the pin. This is how sign-off measures them, and the flat
 SDCs name the register nearest that mean as the reference pin of every port
-delay. We call this arrival the port clock reference. In the 870 MHz revision,
-in the functional mode, it lies here:
+delay. We call this arrival the port clock reference. The hand-off's
+constraint sessions print it at each corner
+(``build/handoff/work/<revision>/<level>/constraints_func.log``), and in the
+functional mode it lies here:
 
-=====================================  =========  =========  =========  =================
-clock reference                        SS         TT         FF         run
-=====================================  =========  =========  =========  =================
-slice, after its ``clk`` pin           518.7 ps   399.5 ps   334.2 ps   run 70, sign-off
-bank, after its own ``clk`` pin        239.9 ps   176.5 ps   141.8 ps   runs 46 and 64
-=====================================  =========  =========  =========  =================
+=========================================  =========  =========  =========  =========
+clock reference                            SS         TT         FF         run
+=========================================  =========  =========  =========  =========
+slice at 870 MHz, after its ``clk``        508.5 ps   396.3 ps   336.5 ps   run 97
+bank at 870 MHz, after its own ``clk``     253.0 ps   187.9 ps   152.4 ps   run 92
+bank at 905 MHz, after its own ``clk``     253.3 ps   188.0 ps   152.4 ps   run 94
+=========================================  =========  =========  =========  =========
 
-The 905 MHz revision's reference is measured on its own databases, by its
-sign-off runs, and the hand-off's constraint sessions print it at each corner
-as well (``build/handoff/work/<revision>/<level>/constraints_func.log``). For
-the bank of run 66 they print the same 239.9, 176.5 and 141.8 ps as for the
-870 MHz bank, because its round left the clock's cells alone. For the slice
-of run 76 they print 554.5, 433.1 and 366.6 ps, about 35 ps later than in
-run 70, because that revision's first round routed part of the top's trunk on
-M2. A chip that takes the 905 MHz slice must therefore clock the neighbours'
-facing port registers against this later reference, and not against the
-870 MHz slice's.
+The 905 MHz bank's round left the clock's cells alone, so its reference is
+within 0.3 ps of the 870 MHz bank's. The 905 MHz slice's reference must be
+read from its own databases once its rounds have run on the current RTL.
+On the RTL before the mends its first round routed part of the top's trunk
+on M2, and its reference came out about 35 ps later than the 870 MHz
+slice's, so a chip that takes the 905 MHz slice must clock the neighbours'
+facing port registers against that revision's own reference.
 
 The tap must deliver the clock to the slice's ``clk`` pin with the same
 insertion as to the neighbours' clock pins. The neighbours' port registers that
 face the slice must then be clocked at the slice's port clock reference, within
-100 ps, the specification's skew limit, at every corner. At SS that is 518.7 ps
+100 ps, the specification's skew limit, at every corner. At SS that is 508.5 ps
 after the tap's edge reaches their clock pins. Their own port paths must meet
 the external shares below, counted from the reference. Data that a neighbour
 drives into the slice must not change before the reference edge, and must
@@ -171,9 +172,9 @@ after it. A neighbour whose registers are clocked early must cover the
 difference with its own minimum delay, and one clocked late must cover it in
 its setup.
 
-The port registers of the slice lie within 35.9 ps of the reference in
-run 70, under the 5% of the period that sign-off allows, and those of the bank within
-31.8 ps of it at SS in run 46.
+The port registers of the slice lie within 34.7 ps of the reference at SS
+in run 95, under the 5% of the period that sign-off allows, and those of the
+bank within 42.4 ps of it in run 86.
 
 Port budgets
 ------------

@@ -177,9 +177,19 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
 92   llc_bank   rebuilt from an       +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
                 empty folder
 93   llc_slice  rebuilt, repaired;    -51.3      -381.3       -29.4     n/a              0      n/a          parity_mends.rst
-                hold round under way
+                hold round stopped
 94   llc_bank   905 MHz rounds on     +3.1       0            +8.3      n/a              0      n/a          parity_mends.rst
                 92, sign-off
+95   llc_slice  SLVT trunk, rounds    +1.9       0            -1.1      n/a              0      n/a          parity_mends.rst
+                on 93, sign-off
+96   llc_slice  905 MHz round 1 on    n/a        n/a          n/a       n/a              n/a    n/a          parity_mends.rst
+                95, stopped
+97   llc_slice  clock pin stage on    +0.5       0            +6.2      n/a              0      n/a          parity_mends.rst
+                95, sign-off
+98   llc_slice  905 MHz round 1 on    n/a        n/a          n/a       n/a              n/a    n/a          parity_mends.rst
+                97, EST-0005
+99   llc_slice  98 with a full GR,    n/a        n/a          n/a       n/a              n/a    n/a          parity_mends.rst
+                EST-0005
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -257,7 +267,7 @@ its slack is the repair's own timing of the extraction before the repair, at
 SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, run 90's
 sign-off was stopped before its end, and run 91's ended with its machine
 while its DRC windows ran. Runs 92 and 94 give sign-off's slack, run 94's at 1.105 ns, and run 93's is
-the repair's own timing of the extraction before the repair, as for run 87. Run 84's slack is the global route's repair on run 80's views, at SS
+the repair's own timing of the extraction before the repair, as for run 87. Runs 95 and 97 give sign-off's slack, and run 97's sign-off was still in its DRC when this was written. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

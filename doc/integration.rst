@@ -172,8 +172,8 @@ after it. A neighbour whose registers are clocked early must cover the
 difference with its own minimum delay, and one clocked late must cover it in
 its setup.
 
-The port registers of the slice lie within 34.7 ps of the reference at SS
-in run 95, under the 5% of the period that sign-off allows, and those of the
+The port registers of the slice lie within 34.3 ps of the reference at SS
+in run 97, under the 5% of the period that sign-off allows, and those of the
 bank within 42.4 ps of it in run 86.
 
 Port budgets

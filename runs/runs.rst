@@ -267,7 +267,7 @@ its slack is the repair's own timing of the extraction before the repair, at
 SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, run 90's
 sign-off was stopped before its end, and run 91's ended with its machine
 while its DRC windows ran. Runs 92 and 94 give sign-off's slack, run 94's at 1.105 ns, and run 93's is
-the repair's own timing of the extraction before the repair, as for run 87. Runs 95 and 97 give sign-off's slack, and run 97's sign-off was still in its DRC when this was written. Run 84's slack is the global route's repair on run 80's views, at SS
+the repair's own timing of the extraction before the repair, as for run 87. Runs 95 and 97 give sign-off's slack. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.

@@ -38,18 +38,18 @@ llc_slice,bench_hit_beats_per_cycle,1
 llc_slice,bench_hit_latency_cycles,9
 llc_slice,bench_one_bank_hit_beats_per_cycle,0.9309
 llc_slice,bench_pressure_hit_beats_per_cycle,1
-llc_slice,cell_area_um2,11478
+llc_slice,cell_area_um2,11479.7
 llc_slice,core_area_um2,174674
 llc_slice,die_area_um2,176594
 llc_slice,excepted_endpoints,0
 llc_slice,exceptions,2
-llc_slice,hold_slack_ns,-0.001132
+llc_slice,hold_slack_ns,0.006151
 llc_slice,period_ns,1.149
-llc_slice,power_mw,325.924
-llc_slice,setup_slack_ns,0.001903
+llc_slice,power_mw,325.92
+llc_slice,setup_slack_ns,0.000518
 llc_slice,synth_cells,48213
 llc_slice,timed_endpoints,75502
-llc_slice,wire_length_um,1.1509e+06
+llc_slice,wire_length_um,1.15087e+06
 llc_slice_905,bench_cycles,26485
 llc_slice_905,bench_hit_beats_per_cycle,1
 llc_slice_905,bench_hit_latency_cycles,9

@@ -15,6 +15,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fak
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
 
+# Slew at the banks' pins
+# The bank's timing view has no slew limit on its inputs, so the repairs left long top wires into the banks
+# at up to 1,301 ps at SS (run 97). The design's limit gives those pins the 320 ps of the cell libraries.
+set_max_transition 320 [current_design]
+
 # Scan held off
 # Functional mode holds scan_en low, and the shift mode holds it high.
 set_case_analysis 0 [get_ports scan_en]

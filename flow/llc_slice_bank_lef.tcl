@@ -62,4 +62,36 @@ foreach box $blocked {
 set changed [expr {$blocked ne $routed_blocked}]
 puts "Bank LEF: [llength $pins] pin shapes equal, [llength $blocked] blockages inside the routed ones, changed $changed"
 
+# Global routes and pin access
+# A DEF carries neither, and the first round of the 905 MHz revision estimates its wires from the global
+# routes of the database that ships, so it stopped with EST-0005 on run 97. The guides are copied net by
+# net in their order, and the pin access is computed again, without which the estimate misses the routes
+# to many pins (EST-0026). A database without guides is routed globally here instead.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set guides 0
+foreach net [[[$routed getChip] getBlock] getNets] {
+  set target [$block findNet [$net getName]]
+  foreach guide [lreverse [$net getGuides]] {
+    set via [$guide getViaLayer]
+    if {$via ne "NULL"} {
+      set via [$tech findLayer [$via getName]]
+    }
+    set copy [odb::dbGuide_create $target [$tech findLayer [[$guide getLayer] getName]] $via \
+      [$guide getBox] [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+    incr guides
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+if {$guides > 0} {
+  puts "Bank LEF: $guides global route guides copied"
+} else {
+  puts "Bank LEF: the routed database holds no global route guides, so the layout is routed globally again"
+  global_route -congestion_iterations 20 -verbose
+}
+
 write_db $output/6_final.odb

@@ -219,18 +219,6 @@ foreach inst [$block getInsts] {
 }
 puts "Clock pins: $added buffers added, $moved cells moved, [dict size $touched] nets to route again"
 
-# Spacing beside the trunk and the H
-# The LEF asks 0.072 um of M6 and M7 spacing beside wires wider than 0.033 um, and the tree stage's rule
-# gives the trunk's 0.096 um wires 0.064 um, so sign-off's routing check found two signal wires 0.064 um
-# from clock_trunk_2_net and clock_west_column_net on run 95. The rule takes the LEF's figure here, and the
-# router's first pass over the whole slice moves whatever stands closer.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach name {M6 M7} {
-  set layer_rule [$trunk_rule getLayerRule [[[ord::get_db] getTech] findLayer $name]]
-  $layer_rule setSpacing [expr {round(0.072 * $micron)}]
-  puts "Clock pins: trunk rule on $name at [$layer_rule getWidth] and [$layer_rule getSpacing] database units"
-}
-
 # Incremental route of the touched nets
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

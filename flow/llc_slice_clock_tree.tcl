@@ -2,7 +2,7 @@
 # The trunk runs from clk at the south-west corner to the middle of the spine, where the H splits to a
 # buffer under each bank column, which drives that column's two bank clock pins. The top's registers hang
 # on taps of the H, and the tree builder gets only the nets below those taps. The trunk and the H are LVT
-# BUFx12f stages of at most about 150 um on M6 and M7 at triple width and double spacing. The stage
+# BUFx12f stages of at most about 150 um on M6 and M7 at triple width and wide spacing. The stage
 # characterization (run record "Clock trunk stage") puts such a stage at double width at about 33 ps per
 # 100 um at SS, and triple width is a little faster.
 
@@ -146,12 +146,14 @@ foreach region {west middle east} {
 }
 global_connect
 
-# Triple width and double spacing on the trunk and the H
+# Triple width and wide spacing on the trunk and the H
 # The deck forbids M6 and M7 wires at an even multiple of the 0.032 um minimum width (M6.W.3), so double
-# width (0.064 um) broke it in run 37, and triple width is the next that it allows. OpenROAD gives every
-# clock net one layer range, so the global route hook keeps M6 and M7 for the nets of this script alone
-# (clock_trunk_*, the columns and the taps) and routes the tree builder's nets as signals.
-create_ndr -name clock_trunk -spacing {M6:M7 0.064} -width {M6:M7 0.096}
+# width (0.064 um) broke it in run 37, and triple width is the next that it allows. The LEF asks 0.072 um
+# of spacing beside wires wider than 0.033 um, which the router takes from this rule alone, so the rule
+# gives that figure. At 0.064 um sign-off found signal wires too close to the trunk on run 97.
+# OpenROAD gives every clock net one layer range, so the global route hook keeps M6 and M7 for the nets of
+# this script alone (clock_trunk_*, the columns and the taps) and routes the tree builder's nets as signals.
+create_ndr -name clock_trunk -spacing {M6:M7 0.072} -width {M6:M7 0.096}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [$block getNets] {
   if {[regexp {^(clk|clock_trunk_[0-9]+|clock_(west|east)_column|clock_(west|middle|east)_tap)$} \

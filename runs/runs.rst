@@ -190,6 +190,8 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 97, EST-0005
 99   llc_slice  98 with a full GR,    n/a        n/a          n/a       n/a              n/a    n/a          parity_mends.rst
                 EST-0005
+100  llc_bank   rebuilt from an       +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
+                empty folder
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is

@@ -147,10 +147,13 @@ functional mode it lies here:
 clock reference                            SS         TT         FF         run
 =========================================  =========  =========  =========  =========
 slice at 870 MHz, after its ``clk``        508.5 ps   396.3 ps   336.5 ps   run 97
-bank at 870 MHz, after its own ``clk``     253.0 ps   187.9 ps   152.4 ps   run 92
-bank at 905 MHz, after its own ``clk``     253.3 ps   188.0 ps   152.4 ps   run 94
+bank at 870 MHz, after its own ``clk``     253.0 ps   187.9 ps   152.4 ps   run 100
+bank at 905 MHz, after its own ``clk``     253.3 ps   188.0 ps   152.4 ps   run 102
 =========================================  =========  =========  =========  =========
 
+The slice's row is that of run 97, the last finished slice. The slice
+that replaces it, with the wider trunk spacing and the slew limit at the
+banks' pins, has its own tree and must be read again once it is finished.
 The 905 MHz bank's round left the clock's cells alone, so its reference is
 within 0.3 ps of the 870 MHz bank's. The 905 MHz slice's reference must be
 read from its own databases once its rounds have run on the current RTL.

@@ -192,6 +192,11 @@ run  level      stage reached         WNS (ps)   TNS (ps)     hold      overflow
                 EST-0005
 100  llc_bank   rebuilt from an       +7.3       0            +8.4      n/a              0      n/a          parity_mends.rst
                 empty folder
+101  llc_slice  rebuilt with the      -63.4      -989.8       -18.6     0.193, 29.9%,    0      129,595      parity_mends.rst
+                mends of bb03712;                                       GR 0
+                repair's route
+102  llc_bank   905 MHz rounds on     +3.1       0            +8.3      n/a              0      n/a          parity_mends.rst
+                100, 4 threads
 ===  =========  ====================  =========  ===========  ========  ===============  =====  ===========  ===========================
 
 Run 4 is the floorplan's own timing repair, stopped after ten minutes. Run 6 is
@@ -269,7 +274,7 @@ its slack is the repair's own timing of the extraction before the repair, at
 SS for setup and FF for hold. Runs 90 and 91 give sign-off's slack, run 90's
 sign-off was stopped before its end, and run 91's ended with its machine
 while its DRC windows ran. Runs 92 and 94 give sign-off's slack, run 94's at 1.105 ns, and run 93's is
-the repair's own timing of the extraction before the repair, as for run 87. Runs 95 and 97 give sign-off's slack. Run 84's slack is the global route's repair on run 80's views, at SS
+the repair's own timing of the extraction before the repair, as for run 87. Runs 95, 97, 100 and 102 give sign-off's slack, run 102's at 1.105 ns, and run 101's is the repair's fresh session on the extraction before the repair, as for run 93. Run 84's slack is the global route's repair on run 80's views, at SS
 for setup (with its total over the endpoints that still miss) and FF for
 hold, and its tree and routes run again on the views of the bank that is
 signed off.
